@@ -439,6 +439,223 @@ def late_headers(rng, scene):
     return patches
 
 
+# NEAR-BOUNDARY ARITHMETIC
+# Each pair of records sits on both sides of a verdict flip: the cutoff or d of the second is one
+# encoding step from that of the first, and the model's verdict differs. A fault worth one unit in
+# the last place of an intermediate result then changes a verdict.
+
+BOUNDARY_EYE_A = (1.5, 2.25, -18.0)
+BOUNDARY_EYE_B = (-0.0371, 1250.5, 3.25e-5)
+LARGEST = 0x7F7FFFFF
+
+
+def flip(low, high, culls):
+    """Adjacent encodings in [low, high] across which culls() changes, by bisection."""
+    start = culls(low)
+    if culls(high) == start:
+        return None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if culls(middle) == start:
+            low = middle
+        else:
+            high = middle
+    return low, high
+
+
+def normal_bits(x):
+    bits = fp32(x)
+    return bits if model.is_zero_or_normal(bits) and bits & 0x7FFFFFFF else None
+
+
+def scaled_unit(rng, exponent_range):
+    return scale(random_unit(rng), 2.0 ** rng.uniform(*exponent_range))
+
+
+def perpendicular(rng, direction):
+    while True:
+        other = cross(direction, random_unit(rng))
+        if dot(other, other) > 0.01:
+            return normalize(other)
+
+
+def boundary_vector(rng, eye):
+    """Apex minus eye, with magnitudes from cancelling subtractions to near the FP32 limits."""
+    style = rng.randrange(6)
+    size = max(abs(e) for e in eye)
+    if style == 0:
+        return scaled_unit(rng, (-8.0, 8.0))
+    if style == 1:
+        return scale(random_unit(rng), size * 2.0 ** -rng.uniform(10.0, 22.0))
+    if style == 2:
+        return scaled_unit(rng, (20.0, 60.0))
+    if style == 3:
+        return add(scaled_unit(rng, (-60.0, -10.0)), scale(eye, -1.0))
+    if style == 4:
+        return scaled_unit(rng, rng.choice(((-66.0, -56.0), (56.0, 63.8))))
+    return [rng.choice((-1.0, 1.0)) * 2.0 ** rng.uniform(-30.0, 30.0) for _ in range(3)]
+
+
+def boundary_axis(rng, v):
+    """Axis at a random angle to v, often nearly perpendicular so that the dot product cancels."""
+    direction = normalize(v)
+    across = perpendicular(rng, direction)
+    if rng.random() < 0.5:
+        cosine = rng.uniform(0.02, 0.98)
+    else:
+        cosine = 2.0 ** -rng.uniform(3.0, 20.0)
+    axis = add(scale(direction, cosine), scale(across, math.sqrt(1.0 - cosine * cosine)))
+    if rng.random() < 0.2:
+        axis[rng.randrange(3)] = 0.0
+    if rng.random() < 0.3:
+        axis = [a * 2.0 ** rng.uniform(-20.0, 20.0) for a in axis]
+    return axis
+
+
+def cone_flip_pair(rng, eye_bits, negative):
+    """Two cone records across the cutoff at which the model's verdict flips."""
+    eye = [float(value(e)) for e in eye_bits]
+    points = clip_points(rng, 3)
+    while True:
+        v = boundary_vector(rng, eye)
+        axis = boundary_axis(rng, v)
+        apex = [normal_bits(e + x) for e, x in zip(eye, v)]
+        axis = [fp32(a) if a else ZERO for a in axis]
+        if None in apex or not all(model.is_zero_or_normal(a) for a in axis):
+            continue
+        facing = sum(float(value(a)) * float(value(n)) - e * float(value(n))
+                     for a, e, n in zip(apex, eye, axis))
+        if (facing < 0) != negative:
+            axis = [a ^ 0x80000000 if a else a for a in axis]
+        sign = 0x80000000 if negative else 0
+
+        def culls(magnitude):
+            header = synthetic_header(3, cone=(tuple(axis), sign | magnitude, tuple(apex)))
+            return model.cone_cull(header, eye_bits)
+
+        pair = flip(model.MIN_NORMAL, LARGEST, culls)
+        if pair is None:
+            continue
+        return [(synthetic_header(3, cone=(tuple(axis), sign | magnitude, tuple(apex))), points)
+                for magnitude in pair]
+
+
+
+def frustum_layout(rng, plane):
+    """Three points outside one plane by a gap that some d closes, and inside every other plane."""
+    w = 2.0 ** rng.uniform(-100.0, 100.0) * rng.uniform(1.0, 2.0)
+    if plane != 5 and rng.random() < 0.4:
+        w = -w
+    style = rng.randrange(5)
+    if style == 4 and w < 0:
+        gap = abs(w) * rng.uniform(1.3, 2.0)
+    elif style == 0:
+        gap = abs(w) * 2.0 ** -rng.uniform(0.0, 22.0)
+    elif style == 1:
+        gap = abs(w) * 2.0 ** rng.uniform(-4.0, 4.0)
+    elif style == 2:
+        gap = abs(w) * 2.0 ** rng.uniform(4.0, 24.0)
+    else:
+        gap = abs(w) * rng.uniform(0.1, 3.0)
+    wide = 4.0 * (abs(w) + gap)
+    spread = (1.0, 2.0) if w < 0 else (0.5, 1.0)
+    points = [[0.0, 0.0, 0.0, w * rng.uniform(*spread)] for _ in range(3)]
+    points[rng.randrange(3)][3] = w
+
+    # other axes span both planes
+    for axis in range(3):
+        if axis == plane // 2:
+            continue
+        low = -wide if axis < 2 else min(-wide, 0.0)
+        points[0][axis] = low
+        points[1][axis] = wide
+        points[2][axis] = rng.uniform(low, wide)
+
+    # the chosen plane
+    axis = plane // 2
+    if plane == 5:
+        base = -gap
+        values = [base, base * rng.uniform(1.0, 4.0), base * rng.uniform(1.0, 4.0)]
+    elif plane % 2 == 0:
+        base = w + gap
+        values = [base, base + gap * rng.uniform(0.0, 4.0), base + abs(w) * rng.uniform(0.0, 2.0)]
+    else:
+        base = -w - gap
+        values = [base, base - gap * rng.uniform(0.0, 4.0), base - abs(w) * rng.uniform(0.0, 2.0)]
+    rng.shuffle(values)
+    for index in range(3):
+        points[index][axis] = values[index]
+    if plane % 2 == 0 and plane < 4 and w < 0:
+        points[rng.randrange(3)][axis] = max(values) + wide
+    if plane % 2 == 1 and w < 0:
+        points[rng.randrange(3)][axis] = min(values) - wide
+    if plane == 4 and w < 0:
+        points[rng.randrange(3)][2] = max(values) + wide
+    return [tuple(fp32(c) for c in point) for point in points]
+
+
+def frustum_flip_pair(rng, plane):
+    """Two frustum records across the d at which the model's verdict flips."""
+    while True:
+        points = frustum_layout(rng, plane)
+        if not all(model.is_zero_or_normal(c) for point in points for c in point):
+            continue
+        bound, _ = model.patch_bound(points)
+        planes = model.frustum_planes(bound, 0)
+        if not planes[plane] or sum(planes) != 1:
+            continue
+        pair = flip(0, LARGEST, lambda d: model.frustum_cull(bound, d))
+        if pair is None:
+            continue
+        cone = ((ONE, ZERO, ZERO), fp32(1.5), (ONE, ONE, ONE))
+        return [(synthetic_header(3, displacement=d, cone=cone), points) for d in pair]
+
+
+def directed_cone(eye_bits):
+    """Cone records for the cutoff extremes and for differences that fill every significand bit."""
+    records = []
+    visible = [(fp32(0.25), fp32(-0.25), fp32(0.5), ONE)] * 3
+    tiny = fp32(2.0 ** -70)
+    for cutoff, apex_x in ((tiny, fp32(1.0)), (tiny | 0x80000000, fp32(-1.0)),
+                           (fp32(2.0 ** -64), fp32(1.0)), (fp32(-2.0 ** -64), fp32(-1.0))):
+        eye_x = float(value(eye_bits[0]))
+        apex = (fp32(eye_x + float(value(apex_x))), eye_bits[1], eye_bits[2])
+        records.append((synthetic_header(3, cone=((ONE, ZERO, ZERO), cutoff, apex)), visible))
+
+    # lo takes the largest significand below a power of two and is inexact
+    for index, eye in enumerate(eye_bits):
+        if not eye & 0x7FFFFFFF:
+            continue
+        power = ((eye >> 23 & 0xFF) + 30) << 23 | (eye & 0x80000000)
+        apex = list(eye_bits)
+        apex[index] = power
+        axis = [ZERO] * 3
+        axis[index] = (eye & 0x80000000) | ONE
+        records.append((synthetic_header(3, cone=(tuple(axis), fp32(0.5), tuple(apex))), visible))
+    return records
+
+
+CONE_PAIRS = 110
+NEGATIVE_CONE_PAIRS = 50
+PLANE_PAIRS = 80
+BOUNDARY_PAIRS = 2 * (CONE_PAIRS + NEGATIVE_CONE_PAIRS) + 6 * PLANE_PAIRS
+
+
+def boundary_run(rng, scene):
+    pairs = []
+    for eye in (scene.eye_a, scene.eye_b):
+        for negative in [False] * CONE_PAIRS + [True] * NEGATIVE_CONE_PAIRS:
+            pairs.append(cone_flip_pair(rng, eye, negative))
+    for plane in range(6):
+        for _ in range(PLANE_PAIRS):
+            pairs.append(frustum_flip_pair(rng, plane))
+    rng.shuffle(pairs)
+    records = [record for pair in pairs for record in pair]
+    records += directed_cone(scene.eye_a) + directed_cone(scene.eye_b)
+    return [(replace_field(header, model.PATCH_ID, number), points, False)
+            for number, (header, points) in enumerate(records)]
+
+
 def mixed(total, counts, table=MIXED):
     return lambda rng, scene: mixed_run(rng, scene, total, counts, table)
 
@@ -460,6 +677,7 @@ RUNS = {
     "both_resets": (mixed(80, ANY_COUNT), Scene(SCENE_EYE, SCENE_TARGET)),
     "registers": (mixed(64, ANY_COUNT), Scene(SCENE_EYE, SCENE_TARGET, enables=0x5)),
     "count_error": (count_error, Scene(SCENE_EYE, SCENE_TARGET)),
+    "boundary": (boundary_run, Scene(BOUNDARY_EYE_A, SCENE_TARGET, eye_b=BOUNDARY_EYE_B)),
 }
 
 
@@ -596,6 +814,12 @@ def check_content(folder):
     if len(negative) != 2 or not all(record >> SURVIVE_B & 1 for record in negative):
         errors.append("counts: the negative-cutoff cases must survive with eye B")
 
+    _, records = decode_run(folder, "boundary")
+    for pair in range(BOUNDARY_PAIRS):
+        first, second = records[2 * pair], records[2 * pair + 1]
+        if all((first >> bit & 1) == (second >> bit & 1) for bit in (SURVIVE_A, SURVIVE_B)):
+            errors.append(f"boundary: records {2 * pair} and {2 * pair + 1} have the same verdicts")
+
     _, records = decode_run(folder, "eye_move")
     differing = sum((record >> SURVIVE_A & 1) != (record >> SURVIVE_B & 1) for record in records)
     if differing < len(records) // 3:
@@ -635,7 +859,7 @@ def main():
         print(f"FAIL {error}")
     if errors:
         return 1
-    print(f"pass: {len(RUNS)} runs match the generator and the model")
+    print(f"pass: {len(RUNS)} case sets match the generator and the model")
     return 0
 
 

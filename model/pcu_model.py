@@ -248,7 +248,8 @@ def _less(a, b):
     return a is not None and b is not None and a < b
 
 
-def frustum_cull(bound16, dprime_bits):
+def frustum_planes(bound16, dprime_bits):
+    """Outside each plane, in the order x_min > w_max, x_max < -w_max, y (same), z_min > w_max, z_max < 0."""
     displacement = value(dprime_bits & MASK32)
     negated = None if displacement is None else -displacement
     widened = []
@@ -261,9 +262,13 @@ def frustum_cull(bound16, dprime_bits):
     x_min, x_max, y_min, y_max, z_min, z_max, _, w_max = widened
     minus_w_max = None if w_max is None else -w_max
 
-    return (_less(w_max, x_min) or _less(x_max, minus_w_max)
-            or _less(w_max, y_min) or _less(y_max, minus_w_max)
-            or _less(w_max, z_min) or _less(z_max, 0))
+    return (_less(w_max, x_min), _less(x_max, minus_w_max),
+            _less(w_max, y_min), _less(y_max, minus_w_max),
+            _less(w_max, z_min), _less(z_max, 0))
+
+
+def frustum_cull(bound16, dprime_bits):
+    return any(frustum_planes(bound16, dprime_bits))
 
 
 def exact_outside_frustum(points, d):

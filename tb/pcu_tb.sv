@@ -3,7 +3,7 @@ module pcu_tb;
   timeprecision 1ps;
 
   // LIMITS
-  localparam int CASE_LIMIT = 2048;
+  localparam int CASE_LIMIT = 4096;
   localparam int STREAM_LIMIT = 8192;
   localparam real CFG_PERIOD = 5.0;
   localparam int LATENCY_LIMIT = 9;
@@ -1196,6 +1196,14 @@ module pcu_tb;
     finish_run("late_headers");
   endtask
 
+  // Every patch of the old case set must be resolved before its records are overwritten.
+  task automatic switch_case_set(input string name);
+    drain();
+    load_cases(name);
+    next_case = 0;
+    setup_registers();
+  endtask
+
   // COUNTS AND NUMERICS
   // Lanes in step take four consecutive patches at a time on lanes 0 to 3. Each of the four passes
   // in step is padded to one more than a multiple of four patches, so every case rides every lane.
@@ -1218,6 +1226,17 @@ module pcu_tb;
     set_lanes(LANES_FREE, 8, 0);
     send_cases(case_count, HEADER_WITH_LAST);
     finish_run("counts with eye B");
+
+    // NEAR-BOUNDARY ARITHMETIC
+    switch_case_set("boundary");
+    set_lanes(LANES_IN_STEP, 0, 0);
+    send_cases(case_count, HEADER_AHEAD);
+    drain();
+    check_counters("boundary with eye A");
+    load_eye(1);
+    set_lanes(LANES_FREE, 0, 0);
+    send_cases(case_count, HEADER_WITH_LAST);
+    finish_run("boundary with eye B");
   endtask
 
   // BACKPRESSURE
