@@ -635,6 +635,15 @@ def directed_cone(eye_bits):
     return records
 
 
+def directed_frustum():
+    """A finite bound and a finite d whose sum passes the largest normal, upward and downward."""
+    big = fp32(3.0e38)
+    cone = ((ONE, ZERO, ZERO), fp32(1.5), (ONE, ONE, ONE))
+    return [(synthetic_header(3, displacement=LARGEST, cone=cone), [(big, ZERO, fp32(0.5), ONE)] * 3),
+            (synthetic_header(3, displacement=fp32(2.0e38), cone=cone),
+             [(ZERO, big | 0x80000000, fp32(0.5), ONE), (ZERO, big, fp32(0.5), ONE), (ZERO, ZERO, ONE, ONE)])]
+
+
 CONE_PAIRS = 110
 NEGATIVE_CONE_PAIRS = 50
 PLANE_PAIRS = 80
@@ -651,7 +660,7 @@ def boundary_run(rng, scene):
             pairs.append(frustum_flip_pair(rng, plane))
     rng.shuffle(pairs)
     records = [record for pair in pairs for record in pair]
-    records += directed_cone(scene.eye_a) + directed_cone(scene.eye_b)
+    records += directed_cone(scene.eye_a) + directed_cone(scene.eye_b) + directed_frustum()
     return [(replace_field(header, model.PATCH_ID, number), points, False)
             for number, (header, points) in enumerate(records)]
 
