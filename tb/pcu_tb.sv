@@ -1193,6 +1193,18 @@ module pcu_tb;
     set_lanes(LANES_FREE, 0, 20);
     header_idle_percent = 20;
     send_cases(case_count, HEADER_AFTER);
+
+    // SLOT WAIT BESIDE A LAST POINT
+    // Gaps on the header port leave up to eight points-first patches holding slots while the
+    // patches whose headers did arrive wait for their verdicts. With patches of eight points or
+    // fewer, a lane that starts the next patch then often waits for a slot in a beat in which
+    // another lane sends a last point.
+    drain();
+    clear_latency();
+    collect_short_cases(8);
+    set_lanes(LANES_FREE, 0, 0);
+    header_idle_percent = 30;
+    send_short(480, HEADER_AFTER);
     finish_run("late_headers");
   endtask
 
@@ -1799,7 +1811,12 @@ module pcu_tb;
     load_cases(test_name);
 
     // POWER-ON RESET
-    repeat (RESET_CYCLES + 2) @(negedge cfg_clk);
+    // The core_reset run holds test_mode high for the first half of the power-on reset, so
+    // that the reset pins also reach the logic without their synchronizers.
+    test_mode = test_name == "core_reset";
+    repeat (RESET_CYCLES / 2) @(negedge cfg_clk);
+    test_mode = 0;
+    repeat (RESET_CYCLES / 2 + 2) @(negedge cfg_clk);
     cfg_rst_n = 1;
     @(negedge core_clk);
     core_rst_n = 1;
