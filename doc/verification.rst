@@ -66,11 +66,14 @@ traffic        96 16-point patches in each of 15 classes: five lane patterns   C
                times three header policies
 short          3-point patches, lanes in step with headers ahead, then with    LATENCY under the completion throttle           2, 13, 15
                the last point, then free lanes with gaps on the header port
-late_headers   Mixed counts, headers only after the last point, at the n-8     Content and latency at the window limit         5, 14, 15
-               limit, with four lane patterns, one of them with idles
+late_headers   Mixed counts, headers only after the last point, at the n-8     Content and latency at the window limit,        5, 14, 15
+               limit, with four lane patterns, one of them with idles. Then    LATENCY while lanes wait for slots
+               480 patches of up to eight points with gaps on the header
+               port, so that lanes wait for slots beside last points
 counts         Every count 3 to 16 and the numeric corner cases, four lane     Bounds, d, flags and zero pairs, with eye A     6, 9, 10, 14
-               and header mixes. Four passes in step put every case on         and then eye B
-               every lane
+               and header mixes. Four passes in step put every case on         and then eye B. Every verdict of the
+               every lane. Then the ``boundary`` case set, once with each      near-boundary pairs
+               eye
 backpressure   Random idles, mixed headers, random ``srv_ready`` at 50%, 85%   Order and content under backpressure, PATCHES   8, 13
                and 30% with bursts. Then short patches in step behind a        read in traffic
                400-cycle stop that fills the 64 entries, and a clean segment
@@ -78,7 +81,8 @@ eye_move       Shadow writes of eye B and EYE_COMMIT in mid-traffic            E
                                                                                switch point, A before the commit request,
                                                                                B after its acknowledge, counters fit it
 core_reset     Core reset of 8 cycles in mid-traffic with ``srv_ready`` low,   Reset values, first register access and         12
-               twice. Points first after one, header first after the other     first beats after reset, clean restart
+               twice. Points first after one, header first after the other.    first beats after reset, clean restart
+               ``test_mode`` high in the first half of the power-on reset
 cfg_reset      Four cfg resets of 8 cycles inside a register access (request,  Cut write leaves the old or new value,          12
                acknowledge and release phases) during checked traffic          core registers and traffic undisturbed
 both_resets    Core, cfg and both resets at 8 cycles of each clock, started    Cut write leaves an allowed value, cut read     12
@@ -120,6 +124,60 @@ Reset cases
   rises. Accesses in the first cycle after a reset are tested in ``cfg_reset`` and
   ``both_resets``.
 
+Mutants and coverage
+--------------------
+
+The figures below come from ``signoff run signoff/cascavel_pcu.toml --only
+lock,design,bench,mutants`` and ``--only lock,design,bench,coverage`` on the testbench of
+this commit. All twelve runs take about 2 s together.
+
+==========================  ===============  =====
+Figure                      Result           Bar
+==========================  ===============  =====
+Mutants, all modules        23 of 30 caught  26
+Mutants, control logic      19 of 20 caught  14
+RTL lines                   99.8%            90%
+RTL branches                98.7%            90%
+==========================  ===============  =====
+
+The mutant draw of the sign-off command gives 30 mutants over all modules and 20 in control
+logic. The near-boundary pairs of the ``counts`` run catch the seven arithmetic mutants of the
+draw that the earlier runs missed. The mutants that no run catches are listed below. The
+first six change no output for any input of the block, for the reasons given, although the
+command's own proof did not settle them. The last two change only timing, or need a bank
+conflict that no run produces.
+
+=====================================================  ==========================================================
+Mutant                                                 Why no run catches it
+=====================================================  ==========================================================
+``pcu_fp_sum3_finish`` tiny flag stuck at 0, in the    The squares are zero or at least 2^-126 and add without
+squared length                                         cancelling, so the sum is never tiny
+``pcu_reg_bridge`` ``!reg_ack`` stuck at 1 in the      While ``reg_ack`` is high the acknowledge stays high and
+read data load                                         the read value cannot change, so the reload writes the
+                                                       same value
+``pcu_throttle`` bit 2 of the patch difference in      The age test reads only bit 6 of the difference
+``header_ahead``
+``pcu_accumulator`` read register clock enable of      The register is read only in the cycle after a take, when
+lane 2 stuck on                                        it holds the same value either way
+``pcu_bound_lane`` ``fold_bypass`` of lane 0 stuck at  Without a bypass the lane register still holds the slot's
+1 (control draw)                                       value, because only that lane writes the slot
+``pcu_fp_leading_zeros`` in the widening of w_max,     It needs w_max + d to cancel to about 2^-22 of d. A BF16
+count off by one for a three-bit result                bound widened by the same d comes that close to it only
+                                                       when it is -w_max, and then the sign alone decides
+``pcu_header_in`` same-cycle term of ``hw_valid``      The header bank write moves one cycle later and only the
+stuck at 0                                             timing of ``hdr_ready`` changes. The interface states no
+                                                       header rate that a run could hold it to
+``pcu_store`` pending-write match for the next         Design review row 13, see Limits
+entry stuck at 0
+=====================================================  ==========================================================
+
+The six branches that no run reaches are a header count below 3 or above 16, an 18th point on
+one lane, a term of a three-term sum whose pending increment carries out of its significand
+while another's does not (two branches), and more than three free entries waiting in the
+completion queue. The header counts and the 18th point can be driven from the ports, but no
+case set has them yet. Whether the other three can be reached is not settled. No coverage
+exclusion is used.
+
 Limits
 ------
 
@@ -133,8 +191,12 @@ Limits
   is undefined.
 - The registers case set is made with CONTROL 0x5, so the cone enable is turned on in traffic
   only by the other runs, which use CONTROL 0x7.
-- The case files reach few bits of the FP32 adders, product trees and rounding stages of the
-  cone and frustum tests, so a fault there can pass every run. Random operands near each test's
-  boundary, with their expected bits from the reference model, would close most of that gap.
-- The runs do not show that they ever make the reissue unit wait for a queued point write of
-  its entry (design review row 13). A design that skipped that wait passed every run.
+- The near-boundary pairs test the arithmetic only where a verdict can change. A fault in a
+  bit that never decides a verdict of a valid input, such as the normalization of a sum that
+  cancels to three bits in the widening of w_max, passes every run.
+- No run makes the reissue unit wait for a queued point write of its entry (design review row
+  13). With the verdict at least five cycles after the last point, such a write would have to
+  lose its bank for about seven cycles running. In an instrumented copy of the RTL, every wait
+  of the reissue unit on that check in every run was for the bank-1 word of its own verdict,
+  which is written before it is read in any case. A design that skipped the check passes
+  every run.
