@@ -3,7 +3,7 @@ module pcu_tb;
   timeprecision 1ps;
 
   // LIMITS
-  localparam int CASE_LIMIT = 2048;
+  localparam int CASE_LIMIT = 4096;
   localparam int STREAM_LIMIT = 8192;
   localparam real CFG_PERIOD = 5.0;
   localparam int LATENCY_LIMIT = 9;
@@ -1193,7 +1193,27 @@ module pcu_tb;
     set_lanes(LANES_FREE, 0, 20);
     header_idle_percent = 20;
     send_cases(case_count, HEADER_AFTER);
+
+    // SLOT WAIT BESIDE A LAST POINT
+    // Gaps on the header port leave up to eight points-first patches holding slots while the
+    // patches whose headers did arrive wait for their verdicts. With patches of eight points or
+    // fewer, a lane that starts the next patch then often waits for a slot in a beat in which
+    // another lane sends a last point.
+    drain();
+    clear_latency();
+    collect_short_cases(8);
+    set_lanes(LANES_FREE, 0, 0);
+    header_idle_percent = 30;
+    send_short(480, HEADER_AFTER);
     finish_run("late_headers");
+  endtask
+
+  // Every patch of the old case set must be resolved before its records are overwritten.
+  task automatic switch_case_set(input string name);
+    drain();
+    load_cases(name);
+    next_case = 0;
+    setup_registers();
   endtask
 
   // COUNTS AND NUMERICS
@@ -1218,6 +1238,17 @@ module pcu_tb;
     set_lanes(LANES_FREE, 8, 0);
     send_cases(case_count, HEADER_WITH_LAST);
     finish_run("counts with eye B");
+
+    // NEAR-BOUNDARY ARITHMETIC
+    switch_case_set("boundary");
+    set_lanes(LANES_IN_STEP, 0, 0);
+    send_cases(case_count, HEADER_AHEAD);
+    drain();
+    check_counters("boundary with eye A");
+    load_eye(1);
+    set_lanes(LANES_FREE, 0, 0);
+    send_cases(case_count, HEADER_WITH_LAST);
+    finish_run("boundary with eye B");
   endtask
 
   // BACKPRESSURE
@@ -1780,7 +1811,12 @@ module pcu_tb;
     load_cases(test_name);
 
     // POWER-ON RESET
-    repeat (RESET_CYCLES + 2) @(negedge cfg_clk);
+    // The core_reset run holds test_mode high for the first half of the power-on reset, so
+    // that the reset pins also reach the logic without their synchronizers.
+    test_mode = test_name == "core_reset";
+    repeat (RESET_CYCLES / 2) @(negedge cfg_clk);
+    test_mode = 0;
+    repeat (RESET_CYCLES / 2 + 2) @(negedge cfg_clk);
     cfg_rst_n = 1;
     @(negedge core_clk);
     core_rst_n = 1;
