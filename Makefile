@@ -2,8 +2,11 @@ SHELL := /bin/bash
 CONFIG := signoff/cascavel_pcu.toml
 OUT := build/signoff
 PLACED := build/flow/results/asap7/cascavel_pcu/base/3_place.odb
+FINAL_DIR := build/flow/results/asap7/cascavel_pcu/base
+FINAL := $(FINAL_DIR)/6_final.odb
 
-.PHONY: all ci model cases-check unit bench mutants gpl-checks early check-floorplan
+.PHONY: all ci model cases-check unit bench mutants gpl-checks early check-floorplan signoff signoff-run \
+	reset-sim slvt-share scan-shift final-floorplan
 
 all: flow-ci
 
@@ -22,7 +25,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(OUT)/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/mutants
 
 # The flow checks run on the global placement, the floorplan check on the legal placement,
 # because cells beside the notch may overlap it until they are legalized.
@@ -34,6 +37,35 @@ early: $(PLACED)
 
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py $(PLACED)
+
+# PROJECT CHECKS
+# What the sign-off command does not measure.
+reset-sim:
+	scripts/reset_sim
+
+slvt-share: $(FINAL)
+	python3 scripts/slvt_share.py $(FINAL)
+
+scan-shift: $(FINAL)
+	scripts/scan_shift $(FINAL_DIR)/6_final.v $(FINAL_DIR)/scan_chains.txt
+
+final-floorplan: $(FINAL)
+	python3 scripts/check_floorplan.py --stitched $(FINAL)
+
+# FULL SIGN-OFF
+# Rebuilds the block to GDS from this checkout, then runs the whole sign-off and the project's
+# own checks. It takes hours, so it stays out of CI.
+signoff: flow-final
+	$(MAKE) --no-print-directory signoff-run
+
+PROJECT_CHECKS := reset-sim slvt-share scan-shift final-floorplan
+signoff-run:
+	@failed=""; \
+	signoff run $(CONFIG) --out $(OUT)/full || failed="$$failed signoff"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
 
 # CI
 # Every step runs, and the closing line counts them.

@@ -50,9 +50,26 @@ export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 export POST_RESIZE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(PCU_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PCU_ROOT)/flow/cts_post.tcl
+export PCU_SDC = $(PCU_ROOT)/constraints/func.sdc
+export PCU_GATE_SINKS = 32
+# Repair waits for the constraints that count from the built tree (flow/cts_post.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PCU_CTS_REPAIR ?=
+# The SRAM inputs need about 50 ps of hold at every corner, and flat sign-off reads hold a few
+# ps worse than the flow.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -2,6 +2,8 @@ PCU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 PCU_BUILD ?= $(PCU_ROOT)/build/flow
 PCU_VARIANT ?= base
+# Runs repeat exactly only at a fixed thread count.
+PCU_THREADS ?= 8
 PCU_RESULTS = $(PCU_BUILD)/results/asap7/cascavel_pcu/$(PCU_VARIANT)
 PCU_REPORTS = $(PCU_BUILD)/reports/asap7/cascavel_pcu/$(PCU_VARIANT)
 PCU_FLOORPLAN = $(PCU_BUILD)/floorplan/$(PCU_VARIANT)
@@ -14,7 +16,7 @@ PCU_ROW_GAP ?=
 PCU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PCU_ROOT)/flow/config.mk \
-	WORK_HOME=$(PCU_BUILD) PCU_BUILD=$(PCU_BUILD) FLOW_VARIANT=$(PCU_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(PCU_DONT_USE)" \
+	WORK_HOME=$(PCU_BUILD) PCU_BUILD=$(PCU_BUILD) FLOW_VARIANT=$(PCU_VARIANT) NUM_CORES=$(PCU_THREADS) DONT_USE_CELLS="$(PCU_DONT_USE)" \
 	$(if $(PCU_RTL),PCU_RTL="$(PCU_RTL)") $(PCU_ORFS_ARGS)
 
 PCU_SOURCES = $(or $(PCU_RTL),$(wildcard $(PCU_ROOT)/rtl/*.sv))
@@ -32,8 +34,10 @@ endef
 $(eval $(call settings,synth,DESIGN|CORNERS|SYNTHESIS))
 $(eval $(call settings,floorplan,FLOORPLAN|POWER))
 $(eval $(call settings,place,PLACEMENT))
+$(eval $(call settings,cts,CLOCK TREE))
+$(eval $(call settings,route,ROUTING))
 
-.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-checks flow-ci flow-ci-floorplan flow-reports \
+.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-ci flow-ci-floorplan flow-reports \
 	flow-picture flow-feed-points flow-clean
 
 # SYNTHESIS
@@ -65,6 +69,32 @@ $(PCU_RESULTS)/3_place.odb: $(PCU_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 flow-place: $(PCU_RESULTS)/3_place.odb
+
+# CLOCK TREE
+$(PCU_RESULTS)/4_cts.odb: $(PCU_RESULTS)/3_place.odb $(PCU_ROOT)/flow/cts_pre.tcl $(PCU_ROOT)/flow/cts_post.tcl \
+		$(PCU_ROOT)/flow/gate_split.tcl $(PCU_ROOT)/flow/scan_stitch.tcl \
+		$(PCU_ROOT)/constraints/func.sdc $(PCU_BUILD)/stamps/$(PCU_VARIANT)/cts
+	$(ORFS) do-4_1_cts do-4_cts
+
+flow-cts: $(PCU_RESULTS)/4_cts.odb
+
+# ROUTING
+$(PCU_RESULTS)/5_1_grt.odb: $(PCU_RESULTS)/4_cts.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/route
+	$(ORFS) do-5_1_grt
+
+flow-grt: $(PCU_RESULTS)/5_1_grt.odb
+
+$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-route: $(PCU_RESULTS)/5_route.odb
+
+# FINAL DATABASE AND GDS
+$(PCU_RESULTS)/6_final.gds: $(PCU_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+flow-final: $(PCU_RESULTS)/6_final.gds
 
 # CHECKS
 # Fails on an SDC object that matches nothing, an unconstrained endpoint, an illegal SRAM or

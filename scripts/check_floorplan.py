@@ -167,23 +167,57 @@ def check_macros(block):
         fail(f"sram: the channel is {channel:.1f} um wide")
 
 
-def check_scan(block):
+def chain_step(net):
+    """Follows a net through buffers to the scan flop whose SI it reaches, or to an output port."""
+    nets = [net]
+    for _ in range(8):
+        following = []
+        for net in nets:
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            for iterm in loads:
+                if iterm.getMTerm().getName() == "SI":
+                    return iterm.getInst(), None
+            for bterm in net.getBTerms():
+                if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                    return None, bterm.getName()
+            for iterm in loads:
+                if re.match(r"^(BUF|HB)", iterm.getInst().getMaster().getName()):
+                    output = iterm.getInst().findITerm("Y")
+                    if output and output.getNet():
+                        following.append(output.getNet())
+        nets = following
+    return None, None
+
+
+def check_scan(block, stitched):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"^DFF", inst.getMaster().getName())]
     if plain:
         fail(f"scan: {len(plain)} flops without scan, such as {plain[0]}")
-    chains = 0
+    if not stitched:
+        print(f"scan         {len(flops)} scan flops, chains stitched later")
+        return
+    on_chains = 0
     for index in range(SCAN_CHAINS):
         bterm = block.findBTerm(f"scan_in[{index}]")
         net = bterm.getNet() if bterm else None
-        if net and any(iterm.getMTerm().getName() == "SI" for iterm in net.getITerms()):
-            chains += 1
-    if chains == 0:
-        print(f"scan         {len(flops)} scan flops, chains not stitched yet")
-    elif chains != SCAN_CHAINS:
-        fail(f"scan: {chains} chains start at scan_in, {SCAN_CHAINS} planned")
-    else:
-        print(f"scan         {len(flops)} scan flops on {chains} chains")
+        length = 0
+        end = None
+        while net is not None and length <= len(flops):
+            flop, end = chain_step(net)
+            if flop is None:
+                break
+            length += 1
+            net = flop.findITerm("QN").getNet()
+        if end != f"scan_out[{index}]":
+            fail(f"scan: chain {index} does not run from scan_in[{index}] to scan_out[{index}] "
+                 f"(broken after {length} flops)")
+            return
+        on_chains += length
+    if on_chains != len(flops):
+        fail(f"scan: {on_chains} of {len(flops)} scan flops are on the chains")
+        return
+    print(f"scan         {len(flops)} scan flops on {SCAN_CHAINS} chains")
 
 
 def check_settings(config):
@@ -211,6 +245,7 @@ def check_supply_layers(block):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", help="placed or routed database")
+    parser.add_argument("--stitched", action="store_true", help="the chains must be stitched")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     args = parser.parse_args()
 
@@ -224,7 +259,7 @@ def main():
         check_notch(block, outline)
         check_pins(block, outline)
     check_macros(block)
-    check_scan(block)
+    check_scan(block, args.stitched)
     check_settings(args.config)
     check_supply_layers(block)
 

@@ -1,0 +1,16 @@
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(PCU_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# REPAIR AT BOTH CORNERS
+report_tns
+report_wns
+repair_timing_helper {*}$::env(PCU_CTS_REPAIR)
+detailed_placement
+global_connect
+check_placement -verbose
+report_tns
+report_wns
