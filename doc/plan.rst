@@ -248,9 +248,12 @@ Full scan:
 
 - Flops are swapped to SDFH by an odb script after the floorplan, because ``scan_replace``
   crashes on ASAP7.
-- The flops are stitched by location after global placement into eight chains
-  (``scan_in[7:0]``, ``scan_out[7:0]``).
+- The flops are stitched by location after detailed placement, before the clock tree, into
+  eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 split the core_clk flops
+  into strips of equal count from west to east, each walked in a serpentine, and chain 7
+  holds the cfg_clk flops.
 - Each chain stays in one clock domain, and no chain ends on a synchronizer's first stage.
+  A first stage goes at the head of its chain, followed by its second stage.
 - The SDFH has only a QN output, so every stage inverts. A chain of odd length returns its
   input inverted, and the shift simulation allows for that.
 - The ``shift`` mode runs both clocks at 10 ns with ``test_mode`` at 1 and ``scan_en`` left

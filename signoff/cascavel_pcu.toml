@@ -23,3 +23,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into chains before the clock tree"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.request", "bridge.acknowledge"]
+reason = "four-phase handshake of the register bridge, each level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.held_write", "bridge.held_address", "bridge.held_write_data"]
+reason = "held from before the request rises until the acknowledge is seen, and taken into the core only as the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.read_hold"]
+reason = "written before the acknowledge rises and held until the request falls, and taken into reg_rdata only as the synchronized acknowledge rises"
