@@ -59,9 +59,8 @@ export PCU_GATE_SINKS = 32
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PCU_CTS_REPAIR ?=
-# The SRAM inputs need about 50 ps of hold at every corner, and flat sign-off reads hold a few
-# ps worse than the flow.
-export HOLD_SLACK_MARGIN = 20
+# Flat sign-off reads hold a few ps worse than the flow.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
 

@@ -8,9 +8,11 @@ estimate_parasitics -placement
 # REPAIR AT BOTH CORNERS
 report_tns
 report_wns
-repair_timing_helper {*}$::env(PCU_CTS_REPAIR)
-detailed_placement
-global_connect
-check_placement -verbose
-report_tns
-report_wns
+if {$::env(PCU_CTS_REPAIR) ne "none"} {
+  repair_timing_helper {*}$::env(PCU_CTS_REPAIR)
+  detailed_placement
+  global_connect
+  check_placement -verbose
+  report_tns
+  report_wns
+}

@@ -141,6 +141,6 @@ flow-clean:
 	rm -rf $(PCU_RESULTS) $(PCU_REPORTS) $(PCU_FLOORPLAN) $(PCU_BUILD)/stamps/$(PCU_VARIANT) \
 		$(PCU_BUILD)/logs/asap7/cascavel_pcu/$(PCU_VARIANT) $(PCU_BUILD)/objects/asap7/cascavel_pcu/$(PCU_VARIANT)
 
-PCU_FEED_FILE ?= $(PCU_REPORTS)/power_sources.toml
+PCU_FEED_FILE ?= $(PCU_ROOT)/signoff/power_sources.toml
 flow-feed-points: $(PCU_RESULTS)/2_floorplan.odb
 	PCU_FEED_ODB=$< PCU_FEED_FILE=$(PCU_FEED_FILE) openroad -no_init -exit $(PCU_ROOT)/flow/feed_points.tcl

@@ -1,4 +1,4 @@
-include = "signoff/cascavel_pcu.limits.toml"
+include = ["signoff/cascavel_pcu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
