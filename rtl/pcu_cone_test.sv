@@ -24,8 +24,6 @@ module pcu_cone_test #(
   // final compare. Fewer put one of these whole into a stage of about 1.5 ns.
   localparam int STAGES = 8;
 
-  a_latency : assert property (@(posedge clk) LATENCY == STAGES);
-
   // STAGE VALIDS AND CLOCK GATES
   logic [STAGES:0] valid;
   logic [STAGES:1] stage_clk;
@@ -51,16 +49,16 @@ module pcu_cone_test #(
 
   // STAGE 1 CLASSIFY, ALIGN AND SQUARE THE CUTOFF
 
-  logic [31:0] apex [3];
-  logic [31:0] eye [3];
-  logic [31:0] axis [3];
-  logic [31:0] cutoff;
-  logic [31:0] displacement;
-  logic [3:0]  edge_bad;
-  logic        inputs_bad;
-  logic        zero_cull;
-  logic [31:0] disp;
-  logic        disp_nan;
+  logic [2:0][31:0] apex;
+  logic [2:0][31:0] eye;
+  logic [2:0][31:0] axis;
+  logic [31:0]      cutoff;
+  logic [31:0]      displacement;
+  logic [3:0]       edge_bad;
+  logic             inputs_bad;
+  logic             zero_cull;
+  logic [31:0]      disp;
+  logic             disp_nan;
 
   assign eye[0] = eye_x;
   assign eye[1] = eye_y;
@@ -110,15 +108,15 @@ module pcu_cone_test #(
   end
 
   // APEX MINUS EYE
-  logic        align_subtract [3];
-  logic        align_near [3];
-  logic        align_big_sign [3];
-  logic [7:0]  align_big_exponent [3];
-  logic [23:0] align_far_big [3];
-  logic [25:0] align_far_small [3];
-  logic        align_near_sign [3];
-  logic [24:0] align_near_difference [3];
-  logic [4:0]  align_near_leading [3];
+  logic [2:0]       align_subtract;
+  logic [2:0]       align_near;
+  logic [2:0]       align_big_sign;
+  logic [2:0][7:0]  align_big_exponent;
+  logic [2:0][23:0] align_far_big;
+  logic [2:0][25:0] align_far_small;
+  logic [2:0]       align_near_sign;
+  logic [2:0][24:0] align_near_difference;
+  logic [2:0][4:0]  align_near_leading;
 
   for (genvar i = 0; i < 3; i++) begin : g_align
     pcu_fp_add_align align (
@@ -163,16 +161,16 @@ module pcu_cone_test #(
   logic                s1_zero_cull;
   logic [31:0]         s1_disp;
   logic                s1_disp_nan;
-  logic [31:0]         s1_axis [3];
-  logic                s1_subtract [3];
-  logic                s1_near [3];
-  logic                s1_big_sign [3];
-  logic [7:0]          s1_big_exponent [3];
-  logic [23:0]         s1_far_big [3];
-  logic [25:0]         s1_far_small [3];
-  logic                s1_near_sign [3];
-  logic [24:0]         s1_near_difference [3];
-  logic [4:0]          s1_near_leading [3];
+  logic [2:0][31:0]    s1_axis;
+  logic [2:0]          s1_subtract;
+  logic [2:0]          s1_near;
+  logic [2:0]          s1_big_sign;
+  logic [2:0][7:0]     s1_big_exponent;
+  logic [2:0][23:0]    s1_far_big;
+  logic [2:0][25:0]    s1_far_small;
+  logic [2:0]          s1_near_sign;
+  logic [2:0][24:0]    s1_near_difference;
+  logic [2:0][4:0]     s1_near_leading;
   logic                s1_cutoff_negative;   // c < 0, so RD products and the second rule
   logic                s1_cutoff_zero;
   logic [7:0]          s1_cutoff_exponent;
@@ -204,23 +202,23 @@ module pcu_cone_test #(
 
   // STAGE 2 DIFFERENCES, FACTORS AND Q
 
-  logic        difference_sign [3];
-  logic [7:0]  difference_exponent [3];
-  logic [23:0] difference_significand [3];
-  logic        difference_inexact [3];
-  logic        difference_zero [3];
-  logic        difference_tiny [3];
-  logic        difference_huge [3];
-  logic [2:0]  difference_infinite;
+  logic [2:0]       difference_sign;
+  logic [2:0][7:0]  difference_exponent;
+  logic [2:0][23:0] difference_significand;
+  logic [2:0]       difference_inexact;
+  logic [2:0]       difference_zero;
+  logic [2:0]       difference_tiny;
+  logic [2:0]       difference_huge;
+  logic [2:0]       difference_infinite;
 
   // Factors u (against the axis) and m (for |v|^2)
-  logic        u_sign [3];
-  logic [7:0]  u_exponent [3];
-  logic [23:0] u_significand [3];
-  logic        u_increment [3];
-  logic [7:0]  m_exponent [3];
-  logic [23:0] m_significand [3];
-  logic        m_increment [3];
+  logic [2:0]       u_sign;
+  logic [2:0][7:0]  u_exponent;
+  logic [2:0][23:0] u_significand;
+  logic [2:0]       u_increment;
+  logic [2:0][7:0]  m_exponent;
+  logic [2:0][23:0] m_significand;
+  logic [2:0]       m_increment;
 
   for (genvar i = 0; i < 3; i++) begin : g_difference
     pcu_fp_add_normalize normalize (
@@ -308,14 +306,14 @@ module pcu_cone_test #(
   logic [31:0]         s2_disp;
   logic                s2_disp_nan;
   logic                s2_cutoff_negative;
-  logic                s2_u_sign [3];
-  logic [7:0]          s2_u_exponent [3];
-  logic [23:0]         s2_u_significand [3];
-  logic                s2_u_increment [3];
-  logic [31:0]         s2_axis [3];
-  logic [7:0]          s2_m_exponent [3];
-  logic [23:0]         s2_m_significand [3];
-  logic                s2_m_increment [3];
+  logic [2:0]          s2_u_sign;
+  logic [2:0][7:0]     s2_u_exponent;
+  logic [2:0][23:0]    s2_u_significand;
+  logic [2:0]          s2_u_increment;
+  logic [2:0][31:0]    s2_axis;
+  logic [2:0][7:0]     s2_m_exponent;
+  logic [2:0][23:0]    s2_m_significand;
+  logic [2:0]          s2_m_increment;
   logic [7:0]          s2_q_exponent;
   logic [23:0]         s2_q_significand;
   logic                s2_q_increment;
@@ -342,15 +340,15 @@ module pcu_cone_test #(
 
   // STAGE 3 PRODUCT TREES
 
-  logic [48:0]       p_sum [3];
-  logic [48:0]       p_carry [3];
-  logic signed [9:0] p_exponent [3];
-  logic              p_sign [3];
-  logic              p_zero [3];
-  logic [48:0]       s_sum [3];
-  logic [48:0]       s_carry [3];
-  logic signed [9:0] s_exponent [3];
-  logic              s_zero [3];
+  logic [2:0][48:0] p_sum;
+  logic [2:0][48:0] p_carry;
+  logic [2:0][9:0]  p_exponent;
+  logic [2:0]       p_sign;
+  logic [2:0]       p_zero;
+  logic [2:0][48:0] s_sum;
+  logic [2:0][48:0] s_carry;
+  logic [2:0][9:0]  s_exponent;
+  logic [2:0]       s_zero;
 
   for (genvar i = 0; i < 3; i++) begin : g_tree
     pcu_fp_product_tree #(
@@ -396,15 +394,15 @@ module pcu_cone_test #(
   logic [31:0]         s3_disp;
   logic                s3_disp_nan;
   logic                s3_cutoff_negative;
-  logic [48:0]         s3_p_sum [3];
-  logic [48:0]         s3_p_carry [3];
-  logic signed [9:0]   s3_p_exponent [3];
-  logic                s3_p_sign [3];
-  logic                s3_p_zero [3];
-  logic [48:0]         s3_s_sum [3];
-  logic [48:0]         s3_s_carry [3];
-  logic signed [9:0]   s3_s_exponent [3];
-  logic                s3_s_zero [3];
+  logic [2:0][48:0]    s3_p_sum;
+  logic [2:0][48:0]    s3_p_carry;
+  logic [2:0][9:0]     s3_p_exponent;
+  logic [2:0]          s3_p_sign;
+  logic [2:0]          s3_p_zero;
+  logic [2:0][48:0]    s3_s_sum;
+  logic [2:0][48:0]    s3_s_carry;
+  logic [2:0][9:0]     s3_s_exponent;
+  logic [2:0]          s3_s_zero;
   logic [7:0]          s3_q_exponent;
   logic [23:0]         s3_q_significand;
 
@@ -430,15 +428,15 @@ module pcu_cone_test #(
 
   // STAGE 4 PRODUCT ROUNDING
 
-  logic        p_round_sign [3];
-  logic [7:0]  p_round_exponent [3];
-  logic [23:0] p_round_significand [3];
-  logic        p_round_increment [3];
-  logic [2:0]  p_infinite;
-  logic [7:0]  s_round_exponent [3];
-  logic [23:0] s_round_significand [3];
-  logic        s_round_increment [3];
-  logic [2:0]  s_infinite;
+  logic [2:0]       p_round_sign;
+  logic [2:0][7:0]  p_round_exponent;
+  logic [2:0][23:0] p_round_significand;
+  logic [2:0]       p_round_increment;
+  logic [2:0]       p_infinite;
+  logic [2:0][7:0]  s_round_exponent;
+  logic [2:0][23:0] s_round_significand;
+  logic [2:0]       s_round_increment;
+  logic [2:0]       s_infinite;
 
   for (genvar i = 0; i < 3; i++) begin : g_round
     pcu_fp_product_round p_round (
@@ -477,13 +475,13 @@ module pcu_cone_test #(
   logic [31:0]         s4_disp;
   logic                s4_disp_nan;
   logic                s4_cutoff_negative;
-  logic                s4_p_sign [3];
-  logic [7:0]          s4_p_exponent [3];
-  logic [23:0]         s4_p_significand [3];
-  logic                s4_p_increment [3];
-  logic [7:0]          s4_s_exponent [3];
-  logic [23:0]         s4_s_significand [3];
-  logic                s4_s_increment [3];
+  logic [2:0]          s4_p_sign;
+  logic [2:0][7:0]     s4_p_exponent;
+  logic [2:0][23:0]    s4_p_significand;
+  logic [2:0]          s4_p_increment;
+  logic [2:0][7:0]     s4_s_exponent;
+  logic [2:0][23:0]    s4_s_significand;
+  logic [2:0]          s4_s_increment;
   logic [7:0]          s4_q_exponent;
   logic [23:0]         s4_q_significand;
 
@@ -754,5 +752,13 @@ module pcu_cone_test #(
   end
 
   assign out_valid = valid[STAGES];
+
+  // CHECKS
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_latency: assert (LATENCY == STAGES);
+    end
+  end
 
 endmodule

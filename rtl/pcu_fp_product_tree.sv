@@ -62,14 +62,20 @@ module pcu_fp_product_tree #(
   // CARRY-SAVE REDUCTION
   // Rows are reduced in 3:2 layers until two remain.
   localparam int LEVELS = SQUARE ? 6 : 5;
-  localparam int COUNTS [7] = SQUARE ? '{14, 10, 7, 5, 4, 3, 2} : '{13, 9, 6, 4, 3, 2, 2};
+
+  function automatic int row_count(input int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) count = count - count / 3;
+    return count;
+  endfunction
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int IN = COUNTS[level];
+    localparam int IN = row_count(level);
     localparam int GROUPS = IN / 3;
 
     logic [WIDTH-1:0] inputs [IN];
-    logic [WIDTH-1:0] outputs [COUNTS[level+1]];
+    logic [WIDTH-1:0] outputs [row_count(level + 1)];
 
     for (genvar r = 0; r < IN; r++) begin : g_input
       if (level == 0) begin : g_rows

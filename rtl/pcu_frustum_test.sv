@@ -19,8 +19,6 @@ module pcu_frustum_test #(
   localparam bit SPLIT = LATENCY == 3;
   localparam int STAGES = LATENCY;
 
-  a_latency : assert property (@(posedge clk) LATENCY == 2 || LATENCY == 3);
-
   // STAGE VALIDS AND CLOCK GATES
   logic [STAGES:0] valid;
   logic [STAGES:1] stage_clk;
@@ -48,19 +46,19 @@ module pcu_frustum_test #(
   // Bounds 0 to 7 are x_min, x_max, y_min, y_max, z_min, z_max, w_min and
   // w_max. No condition reads w_min, so it is not widened.
 
-  logic        disp_infinite;
-  logic        special [8];      // the result is an infinity or NaN
-  logic        special_sign [8];
-  logic        special_nan [8];
-  logic        subtract [8];
-  logic        near_path [8];
-  logic        big_sign [8];
-  logic [7:0]  big_exponent [8];
-  logic [23:0] far_big [8];
-  logic [25:0] far_small [8];
-  logic        near_sign [8];
-  logic [24:0] near_difference [8];
-  logic [4:0]  near_leading [8];
+  logic                   disp_infinite;
+  logic [7:0]             special;      // the result is an infinity or NaN
+  logic [7:0]             special_sign;
+  logic [7:0]             special_nan;
+  logic [7:0]             subtract;
+  logic [7:0]             near_path;
+  logic [7:0]             big_sign;
+  logic [7:0][7:0]        big_exponent;
+  logic [7:0][23:0]       far_big;
+  logic [7:0][25:0]       far_small;
+  logic [7:0]             near_sign;
+  logic [7:0][24:0]       near_difference;
+  logic [7:0][4:0]        near_leading;
 
   assign disp_infinite = in_disp[30:23] == 8'hFF;
 
@@ -118,19 +116,19 @@ module pcu_frustum_test #(
   end
 
   // STAGE 1 REGISTERS
-  logic [TAG_BITS-1:0] s1_tag;
-  logic                s1_special [8];
-  logic                s1_special_sign [8];
-  logic                s1_special_nan [8];
-  logic                s1_subtract [8];
-  logic                s1_near_path [8];
-  logic                s1_big_sign [8];
-  logic [7:0]          s1_big_exponent [8];
-  logic [23:0]         s1_far_big [8];
-  logic [25:0]         s1_far_small [8];
-  logic                s1_near_sign [8];
-  logic [24:0]         s1_near_difference [8];
-  logic [4:0]          s1_near_leading [8];
+  logic [TAG_BITS-1:0]    s1_tag;
+  logic [7:0]             s1_special;
+  logic [7:0]             s1_special_sign;
+  logic [7:0]             s1_special_nan;
+  logic [7:0]             s1_subtract;
+  logic [7:0]             s1_near_path;
+  logic [7:0]             s1_big_sign;
+  logic [7:0][7:0]        s1_big_exponent;
+  logic [7:0][23:0]       s1_far_big;
+  logic [7:0][25:0]       s1_far_small;
+  logic [7:0]             s1_near_sign;
+  logic [7:0][24:0]       s1_near_difference;
+  logic [7:0][4:0]        s1_near_leading;
 
   always_ff @(posedge stage_clk[1]) begin
     s1_tag <= in_tag;
@@ -150,10 +148,10 @@ module pcu_frustum_test #(
 
   // STAGE 2 SUMS AND ROUNDING
 
-  logic        wide_sign [8];
-  logic [30:0] wide_magnitude [8];
-  logic        wide_increment [8];
-  logic        wide_nan [8];
+  logic [7:0]             wide_sign;
+  logic [7:0][30:0]       wide_magnitude;
+  logic [7:0]             wide_increment;
+  logic [7:0]             wide_nan;
 
   for (genvar b = 0; b < 8; b++) begin : g_sum
     if (b != 6) begin : g_used
@@ -208,17 +206,25 @@ module pcu_frustum_test #(
       );
 
       // A pending increment on the largest normal already reads as infinity.
+      logic        result_sign;
+      logic [30:0] result_magnitude;
+      logic        result_increment;
+
       always_comb begin
         if (s1_special[b] | rounded_infinite) begin
-          wide_sign[b] = s1_special[b] ? s1_special_sign[b] : rounded_sign;
-          wide_magnitude[b] = 31'h7F80_0000;
-          wide_increment[b] = 1'b0;
+          result_sign = s1_special[b] ? s1_special_sign[b] : rounded_sign;
+          result_magnitude = 31'h7F80_0000;
+          result_increment = 1'b0;
         end else begin
-          wide_sign[b] = rounded_sign;
-          wide_magnitude[b] = {rounded_exponent, rounded_significand[22:0]};
-          wide_increment[b] = rounded_increment;
+          result_sign = rounded_sign;
+          result_magnitude = {rounded_exponent, rounded_significand[22:0]};
+          result_increment = rounded_increment;
         end
       end
+
+      assign wide_sign[b] = result_sign;
+      assign wide_magnitude[b] = result_magnitude;
+      assign wide_increment[b] = result_increment;
       assign wide_nan[b] = s1_special_nan[b];
     end else begin : g_unused
       assign wide_sign[b] = 1'b0;
@@ -228,11 +234,11 @@ module pcu_frustum_test #(
     end
   end
 
-  logic                wide_late_sign [8];
-  logic [30:0]         wide_late_magnitude [8];
-  logic                wide_late_increment [8];
-  logic                wide_late_nan [8];
-  logic [TAG_BITS-1:0] late_tag;
+  logic [7:0]             wide_late_sign;
+  logic [7:0][30:0]       wide_late_magnitude;
+  logic [7:0]             wide_late_increment;
+  logic [7:0]             wide_late_nan;
+  logic [TAG_BITS-1:0]    late_tag;
 
   if (SPLIT) begin : g_compare_cut
     always_ff @(posedge stage_clk[2]) begin
@@ -291,5 +297,13 @@ module pcu_frustum_test #(
   end
 
   assign out_valid = valid[STAGES];
+
+  // CHECKS
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_latency: assert (LATENCY == 2 || LATENCY == 3);
+    end
+  end
 
 endmodule

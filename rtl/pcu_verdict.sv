@@ -94,17 +94,27 @@ module pcu_verdict #(
 
     for (genvar index = 0; index < FRUSTUM_LATENCY; index++) begin : g_stage
       logic         stage_clk;
+      logic         stage_enable;
+      logic [128:0] stage_d;
       logic [128:0] stage_q;
+
+      if (index == 0) begin : g_first
+        assign stage_enable = issue_valid;
+        assign stage_d = {read_non_finite, bound};
+      end else begin : g_next
+        assign stage_enable = stage_valid[index-1];
+        assign stage_d = stage[index-1];
+      end
 
       pcu_clock_gate gate (
           .clk        (clk),
-          .enable     ((index == 0 ? issue_valid : stage_valid[index == 0 ? 0 : index - 1]) || rst),
+          .enable     (stage_enable || rst),
           .test_enable(scan_en),
           .gated_clk  (stage_clk)
       );
 
       always_ff @(posedge stage_clk) begin
-        stage_q <= index == 0 ? {read_non_finite, bound} : stage[index == 0 ? 0 : index - 1];
+        stage_q <= stage_d;
       end
 
       assign stage[index] = stage_q;
