@@ -21,6 +21,25 @@ module pcu_accumulator #(
   // Bound words are 128 bits of order keys (x_min, x_max, y_min, ... w_max
   // from bit 0) and the non-finite flag on top.
 
+  // KEY ORDER
+
+  // The compare is written as a tree of per-bit greater and equal terms,
+  // four levels deep. Left to synthesis it came out as a ripple of 16
+  // majority gates, which did not fit the loop.
+  function automatic logic above(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = a & ~b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int low = 0; low < 16; low = low + 2 * span) begin
+        greater[low] = greater[low+span] | (equal[low+span] & greater[low]);
+        equal[low] = equal[low+span] & equal[low];
+      end
+    end
+    return greater[0];
+  endfunction
+
   // SLOT REGISTERS
 
   logic [128:0] bound [SLOTS];
@@ -88,7 +107,7 @@ module pcu_accumulator #(
         logic        keep_mine;
         mine = incoming[16*key +: 16];
         theirs = operand[16*key +: 16];
-        keep_mine = (key % 2 == 0) ? mine < theirs : mine > theirs;
+        keep_mine = (key % 2 == 0) ? above(theirs, mine) : above(mine, theirs);
         merged[16*key +: 16] = (fold_first[lane] || keep_mine) ? mine : theirs;
       end
       merged[128] = incoming[128] || (!fold_first[lane] && operand[128]);
