@@ -134,6 +134,8 @@ module pcu_cone_test #(
         .big_exponent      (align_big_exponent[i]),
         .far_big           (align_far_big[i]),
         .far_small         (align_far_small[i]),
+        .far_small_value   (),
+        .far_shift         (),
         .near_sign         (align_near_sign[i]),
         .near_difference   (align_near_difference[i]),
         .near_leading      (align_near_leading[i]),

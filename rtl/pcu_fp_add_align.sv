@@ -14,6 +14,8 @@ module pcu_fp_add_align (
     output logic [7:0]  big_exponent,
     output logic [23:0] far_big,
     output logic [25:0] far_small,
+    output logic [23:0] far_small_value,   // the smaller operand before its shift
+    output logic [4:0]  far_shift,
     output logic        near_sign,
     output logic [24:0] near_difference,
     output logic [4:0]  near_leading,
@@ -109,6 +111,8 @@ module pcu_fp_add_align (
   assign lost_mask = ~(26'h3FF_FFFF << shift);
   assign lost = |(small_frame & lost_mask);
   assign far_small = (small_frame >> shift) | {25'd0, lost};
+  assign far_small_value = small_value;
+  assign far_shift = shift;
 
   // NEAR PATH DIFFERENCE
   logic [23:0] equal_ab;

@@ -15,7 +15,8 @@ module pcu_frustum_test #(
     output logic                out_cull
 );
 
-  // Two stages align, then sum and compare. Three give the compare a stage of its own.
+  // Two stages read the exponents, then shift, sum, round and compare. Three
+  // give the rounding and the compare a stage of their own.
   localparam bit SPLIT = LATENCY == 3;
   localparam int STAGES = LATENCY;
 
@@ -42,9 +43,11 @@ module pcu_frustum_test #(
     );
   end
 
-  // STAGE 1 ALIGNMENT
+  // STAGE 1 EXPONENTS AND NEAR DIFFERENCES
   // Bounds 0 to 7 are x_min, x_max, y_min, y_max, z_min, z_max, w_min and
   // w_max. No condition reads w_min, so it is not widened.
+  // This stage also holds the slot read, so the far-path shift and the
+  // leading-zero count of the adders wait for stage 2.
 
   logic                   disp_infinite;
   logic [7:0]             special;      // the result is an infinity or NaN
@@ -55,10 +58,10 @@ module pcu_frustum_test #(
   logic [7:0]             big_sign;
   logic [7:0][7:0]        big_exponent;
   logic [7:0][23:0]       far_big;
-  logic [7:0][25:0]       far_small;
+  logic [7:0][23:0]       small_value;
+  logic [7:0][4:0]        far_shift;
   logic [7:0]             near_sign;
   logic [7:0][24:0]       near_difference;
-  logic [7:0][4:0]        near_leading;
 
   assign disp_infinite = in_disp[30:23] == 8'hFF;
 
@@ -87,10 +90,12 @@ module pcu_frustum_test #(
           .big_sign          (big_sign[b]),
           .big_exponent      (big_exponent[b]),
           .far_big           (far_big[b]),
-          .far_small         (far_small[b]),
+          .far_small         (),
+          .far_small_value   (small_value[b]),
+          .far_shift         (far_shift[b]),
           .near_sign         (near_sign[b]),
           .near_difference   (near_difference[b]),
-          .near_leading      (near_leading[b]),
+          .near_leading      (),
           .overflow          ()
       );
 
@@ -108,10 +113,10 @@ module pcu_frustum_test #(
       assign big_sign[b] = 1'b0;
       assign big_exponent[b] = 8'd0;
       assign far_big[b] = 24'd0;
-      assign far_small[b] = 26'd0;
+      assign small_value[b] = 24'd0;
+      assign far_shift[b] = 5'd0;
       assign near_sign[b] = 1'b0;
       assign near_difference[b] = 25'd0;
-      assign near_leading[b] = 5'd0;
     end
   end
 
@@ -125,10 +130,10 @@ module pcu_frustum_test #(
   logic [7:0]             s1_big_sign;
   logic [7:0][7:0]        s1_big_exponent;
   logic [7:0][23:0]       s1_far_big;
-  logic [7:0][25:0]       s1_far_small;
+  logic [7:0][23:0]       s1_small_value;
+  logic [7:0][4:0]        s1_far_shift;
   logic [7:0]             s1_near_sign;
   logic [7:0][24:0]       s1_near_difference;
-  logic [7:0][4:0]        s1_near_leading;
 
   always_ff @(posedge stage_clk[1]) begin
     s1_tag <= in_tag;
@@ -140,35 +145,39 @@ module pcu_frustum_test #(
     s1_big_sign <= big_sign;
     s1_big_exponent <= big_exponent;
     s1_far_big <= far_big;
-    s1_far_small <= far_small;
+    s1_small_value <= small_value;
+    s1_far_shift <= far_shift;
     s1_near_sign <= near_sign;
     s1_near_difference <= near_difference;
-    s1_near_leading <= near_leading;
   end
 
-  // STAGE 2 SUMS AND ROUNDING
+  // STAGE 2 SHIFTS AND SUMS
 
-  logic [7:0]             wide_sign;
-  logic [7:0][30:0]       wide_magnitude;
-  logic [7:0]             wide_increment;
-  logic [7:0]             wide_nan;
+  logic [7:0]             sum_sign;
+  logic [7:0][7:0]        sum_exponent;
+  logic [7:0][22:0]       sum_fraction;      // the hidden bit is not needed again
+  logic [7:0]             sum_inexact;
+  logic [7:0]             sum_zero;
+  logic [7:0]             sum_tiny;
+  logic [7:0]             sum_huge;
 
   for (genvar b = 0; b < 8; b++) begin : g_sum
     if (b != 6) begin : g_used
-      localparam bit MAXIMUM = b % 2 == 1;
+      logic [25:0] small_frame;
+      logic        lost;
+      logic [25:0] far_small;
+      logic [4:0]  near_leading;
+      logic [23:0] significand;
 
-      logic        sum_sign;
-      logic [7:0]  sum_exponent;
-      logic [23:0] sum_significand;
-      logic        sum_inexact;
-      logic        sum_zero;
-      logic        sum_tiny;
-      logic        sum_huge;
-      logic        rounded_sign;
-      logic [7:0]  rounded_exponent;
-      logic [23:0] rounded_significand;
-      logic        rounded_increment;
-      logic        rounded_infinite;
+      // Bits shifted out are ORed into the lowest place, as in pcu_fp_add_align.
+      assign small_frame = {s1_small_value[b], 2'b00};
+      assign lost = |(small_frame & ~(26'h3FF_FFFF << s1_far_shift[b]));
+      assign far_small = (small_frame >> s1_far_shift[b]) | {25'd0, lost};
+
+      pcu_fp_leading_zeros near_zeros (
+          .value(s1_near_difference[b]),
+          .count(near_leading)
+      );
 
       pcu_fp_add_normalize normalize (
           .effective_subtract(s1_subtract[b]),
@@ -176,27 +185,96 @@ module pcu_frustum_test #(
           .big_sign          (s1_big_sign[b]),
           .big_exponent      (s1_big_exponent[b]),
           .far_big           (s1_far_big[b]),
-          .far_small         (s1_far_small[b]),
+          .far_small         (far_small),
           .near_sign         (s1_near_sign[b]),
           .near_difference   (s1_near_difference[b]),
-          .near_leading      (s1_near_leading[b]),
-          .result_sign       (sum_sign),
-          .result_exponent   (sum_exponent),
-          .result_significand(sum_significand),
-          .result_inexact    (sum_inexact),
-          .result_zero       (sum_zero),
-          .result_tiny       (sum_tiny),
-          .result_huge       (sum_huge)
+          .near_leading      (near_leading),
+          .result_sign       (sum_sign[b]),
+          .result_exponent   (sum_exponent[b]),
+          .result_significand(significand),
+          .result_inexact    (sum_inexact[b]),
+          .result_zero       (sum_zero[b]),
+          .result_tiny       (sum_tiny[b]),
+          .result_huge       (sum_huge[b])
       );
 
+      assign sum_fraction[b] = significand[22:0];
+    end else begin : g_unused
+      assign sum_sign[b] = 1'b0;
+      assign sum_exponent[b] = 8'd0;
+      assign sum_fraction[b] = 23'd0;
+      assign sum_inexact[b] = 1'b0;
+      assign sum_zero[b] = 1'b0;
+      assign sum_tiny[b] = 1'b0;
+      assign sum_huge[b] = 1'b0;
+    end
+  end
+
+  logic [7:0]             late_sign;
+  logic [7:0][7:0]        late_exponent;
+  logic [7:0][22:0]       late_fraction;
+  logic [7:0]             late_inexact;
+  logic [7:0]             late_zero;
+  logic [7:0]             late_tiny;
+  logic [7:0]             late_huge;
+  logic [7:0]             late_special;
+  logic [7:0]             late_special_sign;
+  logic [7:0]             late_special_nan;
+  logic [TAG_BITS-1:0]    late_tag;
+
+  if (SPLIT) begin : g_round_cut
+    always_ff @(posedge stage_clk[2]) begin
+      late_sign <= sum_sign;
+      late_exponent <= sum_exponent;
+      late_fraction <= sum_fraction;
+      late_inexact <= sum_inexact;
+      late_zero <= sum_zero;
+      late_tiny <= sum_tiny;
+      late_huge <= sum_huge;
+      late_special <= s1_special;
+      late_special_sign <= s1_special_sign;
+      late_special_nan <= s1_special_nan;
+      late_tag <= s1_tag;
+    end
+  end else begin : g_round_direct
+    assign late_sign = sum_sign;
+    assign late_exponent = sum_exponent;
+    assign late_fraction = sum_fraction;
+    assign late_inexact = sum_inexact;
+    assign late_zero = sum_zero;
+    assign late_tiny = sum_tiny;
+    assign late_huge = sum_huge;
+    assign late_special = s1_special;
+    assign late_special_sign = s1_special_sign;
+    assign late_special_nan = s1_special_nan;
+    assign late_tag = s1_tag;
+  end
+
+  // ROUNDING
+
+  logic [7:0]             wide_late_sign;
+  logic [7:0][30:0]       wide_late_magnitude;
+  logic [7:0]             wide_late_increment;
+  logic [7:0]             wide_late_nan;
+
+  for (genvar b = 0; b < 8; b++) begin : g_round
+    if (b != 6) begin : g_used
+      localparam bit MAXIMUM = b % 2 == 1;
+
+      logic        rounded_sign;
+      logic [7:0]  rounded_exponent;
+      logic [23:0] rounded_significand;
+      logic        rounded_increment;
+      logic        rounded_infinite;
+
       pcu_fp_round round (
-          .sign              (sum_sign),
-          .exponent          (sum_exponent),
-          .significand       (sum_significand),
-          .inexact           (sum_inexact),
-          .zero              (sum_zero),
-          .tiny              (sum_tiny),
-          .huge              (sum_huge),
+          .sign              (late_sign[b]),
+          .exponent          (late_exponent[b]),
+          .significand       ({1'b1, late_fraction[b]}),
+          .inexact           (late_inexact[b]),
+          .zero              (late_zero[b]),
+          .tiny              (late_tiny[b]),
+          .huge              (late_huge[b]),
           .round_up          (MAXIMUM),
           .result_sign       (rounded_sign),
           .result_exponent   (rounded_exponent),
@@ -211,8 +289,8 @@ module pcu_frustum_test #(
       logic        result_increment;
 
       always_comb begin
-        if (s1_special[b] | rounded_infinite) begin
-          result_sign = s1_special[b] ? s1_special_sign[b] : rounded_sign;
+        if (late_special[b] | rounded_infinite) begin
+          result_sign = late_special[b] ? late_special_sign[b] : rounded_sign;
           result_magnitude = 31'h7F80_0000;
           result_increment = 1'b0;
         end else begin
@@ -222,38 +300,16 @@ module pcu_frustum_test #(
         end
       end
 
-      assign wide_sign[b] = result_sign;
-      assign wide_magnitude[b] = result_magnitude;
-      assign wide_increment[b] = result_increment;
-      assign wide_nan[b] = s1_special_nan[b];
+      assign wide_late_sign[b] = result_sign;
+      assign wide_late_magnitude[b] = result_magnitude;
+      assign wide_late_increment[b] = result_increment;
+      assign wide_late_nan[b] = late_special_nan[b];
     end else begin : g_unused
-      assign wide_sign[b] = 1'b0;
-      assign wide_magnitude[b] = 31'd0;
-      assign wide_increment[b] = 1'b0;
-      assign wide_nan[b] = 1'b0;
+      assign wide_late_sign[b] = 1'b0;
+      assign wide_late_magnitude[b] = 31'd0;
+      assign wide_late_increment[b] = 1'b0;
+      assign wide_late_nan[b] = 1'b0;
     end
-  end
-
-  logic [7:0]             wide_late_sign;
-  logic [7:0][30:0]       wide_late_magnitude;
-  logic [7:0]             wide_late_increment;
-  logic [7:0]             wide_late_nan;
-  logic [TAG_BITS-1:0]    late_tag;
-
-  if (SPLIT) begin : g_compare_cut
-    always_ff @(posedge stage_clk[2]) begin
-      wide_late_sign <= wide_sign;
-      wide_late_magnitude <= wide_magnitude;
-      wide_late_increment <= wide_increment;
-      wide_late_nan <= wide_nan;
-      late_tag <= s1_tag;
-    end
-  end else begin : g_compare_direct
-    assign wide_late_sign = wide_sign;
-    assign wide_late_magnitude = wide_magnitude;
-    assign wide_late_increment = wide_increment;
-    assign wide_late_nan = wide_nan;
-    assign late_tag = s1_tag;
   end
 
   // CLIP PLANES
