@@ -30,25 +30,26 @@ module pcu_header_in (
   logic [3:0]   age [2];
   logic [6:0]   number [2];
   logic [95:0]  held_eye [2];
-  logic         head;
   logic         accept;
-  logic         tail;
-  logic [1:0]   write;
+  logic         tail;                  // entry for the next accepted header
+  logic         take_pointer;          // entry for the next header stage
+  logic         write_pointer;         // entry for the next bank 0 write
 
+  // Entries are filled, taken and written in turn, so each side keeps its
+  // own pointer. The header stage then reads its data through a select
+  // straight from a flop, and hdr_valid reaches only the valid flags and
+  // the counters.
   assign accept = hdr_valid && hdr_ready;
-  assign tail = valid[head] ? !head : head;
-  assign write[0] = accept && !tail;
-  assign write[1] = accept && tail;
 
-  // The eye is copied on the first edge after acceptance, which gives the
-  // value that an eye commit on the accepting edge has already written.
+  // A ready port always has the tail entry free, so the tail is loaded on
+  // every ready cycle and becomes valid only when a header came.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic data_clk;
     logic eye_clk;
 
     pcu_clock_gate data_gate (
         .clk        (clk),
-        .enable     (write[entry] || rst),
+        .enable     ((hdr_ready && tail == 1'(entry)) || rst),
         .test_enable(scan_en),
         .gated_clk  (data_clk)
     );
@@ -66,6 +67,8 @@ module pcu_header_in (
     assign number[entry] = number_q;
     assign held_eye[entry] = eye_q;
 
+    // The eye is copied on the first edge after acceptance, which gives the
+    // value that an eye commit on the accepting edge has already written.
     pcu_clock_gate eye_gate (
         .clk        (clk),
         .enable     ((valid[entry] && !eye_held[entry]) || rst),
@@ -80,34 +83,32 @@ module pcu_header_in (
 
   // HAND-OFF
 
-  logic take_sel;
-  logic write_sel;
   logic take_now [2];
   logic write_now [2];
   logic release_now [2];
 
-  assign take_sel = (valid[head] && !taken[head]) ? head : !head;
-  assign write_sel = (valid[head] && !written[head]) ? head : !head;
+  assign head_valid = valid[take_pointer] && !taken[take_pointer];
+  assign head_data = data[take_pointer];
+  assign head_eye = eye_held[take_pointer] ? held_eye[take_pointer] : eye;
+  assign head_age = age[take_pointer];
 
-  assign head_valid = valid[take_sel] && !taken[take_sel];
-  assign head_data = data[take_sel];
-  assign head_eye = eye_held[take_sel] ? held_eye[take_sel] : eye;
-  assign head_age = age[take_sel];
-
-  assign hw_valid = valid[write_sel] && !written[write_sel] && (taken[write_sel] || (head_take && take_sel == write_sel));
-  assign hw_entry = number[write_sel][5:0];
-  assign hw_data = data[write_sel][255:0];
+  assign hw_valid = valid[write_pointer] && !written[write_pointer]
+                  && (taken[write_pointer] || (head_take && take_pointer == write_pointer));
+  assign hw_entry = number[write_pointer][5:0];
+  assign hw_data = data[write_pointer][255:0];
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
-      take_now[entry] = head_take && take_sel == 1'(entry);
-      write_now[entry] = hw_valid && hw_ready && write_sel == 1'(entry);
+      take_now[entry] = head_take && take_pointer == 1'(entry);
+      write_now[entry] = hw_valid && hw_ready && write_pointer == 1'(entry);
       release_now[entry] = valid[entry] && (taken[entry] || take_now[entry]) && (written[entry] || write_now[entry]);
     end
   end
 
   // STATE
 
+  // A free entry keeps its flags and age at zero, so a new header needs no
+  // clear on the accepting edge.
   logic [1:0] held;
 
   assign held = {1'b0, valid[0] && !release_now[0]} + {1'b0, valid[1] && !release_now[1]};
@@ -124,27 +125,23 @@ module pcu_header_in (
       eye_held[1] <= 1'b0;
       age[0] <= '0;
       age[1] <= '0;
-      head <= 1'b0;
+      tail <= 1'b0;
+      take_pointer <= 1'b0;
+      write_pointer <= 1'b0;
       accepted <= '0;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
-        if (write[entry]) begin
-          valid[entry] <= 1'b1;
-          taken[entry] <= 1'b0;
-          written[entry] <= 1'b0;
-          eye_held[entry] <= 1'b0;
-          age[entry] <= '0;
-        end else begin
-          age[entry] <= age[entry] == 4'd15 ? 4'd15 : age[entry] + 4'd1;
-          valid[entry] <= valid[entry] && !release_now[entry];
-          taken[entry] <= taken[entry] || take_now[entry];
-          written[entry] <= written[entry] || write_now[entry];
-          eye_held[entry] <= eye_held[entry] || valid[entry];
-        end
+        logic stays;
+        stays = valid[entry] && !release_now[entry];
+        valid[entry] <= stays || (accept && tail == 1'(entry));
+        taken[entry] <= stays && (taken[entry] || take_now[entry]);
+        written[entry] <= stays && (written[entry] || write_now[entry]);
+        eye_held[entry] <= stays;
+        age[entry] <= !valid[entry] ? 4'd0 : (age[entry] == 4'd15 ? 4'd15 : age[entry] + 4'd1);
       end
-      if (valid[head] && release_now[head]) begin
-        head <= !head;
-      end
+      tail <= tail ^ accept;
+      take_pointer <= take_pointer ^ head_take;
+      write_pointer <= write_pointer ^ (hw_valid && hw_ready);
       if (accept) begin
         accepted <= accepted + 7'd1;
       end
