@@ -133,14 +133,17 @@ A quick synthesis of the cone test showed that a full FP32 add with directed rou
 about 1.4 ns of logic at SS, so the two chained adds of each dot product could not share the
 planned three cycles. Each dot product is therefore one three-term sum with a single rounding
 (the Verdict section of the Cascavel-PCU interface), and the cone test is eight stages of at
-most about 810 ps. The frustum test takes three stages. Both paths now reach the 9-cycle
-bound with no cycle to spare, and the throttle admits a completion only while it can still
-enter the frustum test by cycle 6. The workload run measured 6 cycles (bench run at commit
-3447ee6). The cone test takes one
-header a cycle, so its multipliers are not shared. A header-last patch that waits in the
-completion queue still has its frustum result before its cone result at cycle 8.
-An assertion in the RTL checks the bound on every patch in every run, and the workload run
-prints the worst measured latency as ``FIGURE verdict_cycles``.
+most about 810 ps. The frustum test takes three stages. Its first stage also holds the slot
+read, so it only compares exponents and forms the near-path differences. The second shifts,
+counts leading zeros and sums, and the third rounds and compares. We tried a fourth stage, a
+register on the slot read, but the throttle budget then drops to three queue entries, and the
+throttle held both ports for good in seven of the twelve testbench runs. Both paths now reach
+the 9-cycle bound with no cycle to spare, and the throttle admits a completion only while it
+can still enter the frustum test by cycle 6. The workload run measured 6 cycles (bench run at
+commit 3447ee6). The cone test takes one header a cycle, so its multipliers are not shared. A
+header-last patch that waits in the completion queue still has its frustum result before its
+cone result at cycle 8. An assertion in the RTL checks the bound on every patch in every run,
+and the workload run prints the worst measured latency as ``FIGURE verdict_cycles``.
 
 Point storage
 -------------
