@@ -33,6 +33,7 @@ module pcu_header_in (
   logic         accept;
   logic         tail;                  // entry for the next accepted header
   logic         take_pointer;          // entry for the next header stage
+  logic [3:0]   take_copy;             // the same, one per quarter of the data select
   logic         write_pointer;         // entry for the next bank 0 write
 
   // Entries are filled, taken and written in turn, so each side keeps its
@@ -88,7 +89,16 @@ module pcu_header_in (
   logic release_now [2];
 
   assign head_valid = valid[take_pointer] && !taken[take_pointer];
-  assign head_data = data[take_pointer];
+
+  // The data select has over 500 loads, so each quarter of it has its own
+  // copy of the take pointer. The copies toggle on their own, which keeps
+  // synthesis from merging them.
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      head_data[128*quarter +: 128] = data[take_copy[quarter]][128*quarter +: 128];
+    end
+  end
+
   assign head_eye = eye_held[take_pointer] ? held_eye[take_pointer] : eye;
   assign head_age = age[take_pointer];
 
@@ -127,6 +137,7 @@ module pcu_header_in (
       age[1] <= '0;
       tail <= 1'b0;
       take_pointer <= 1'b0;
+      take_copy <= '0;
       write_pointer <= 1'b0;
       accepted <= '0;
     end else begin
@@ -141,6 +152,7 @@ module pcu_header_in (
       end
       tail <= tail ^ accept;
       take_pointer <= take_pointer ^ head_take;
+      take_copy <= take_copy ^ {4{head_take}};
       write_pointer <= write_pointer ^ (hw_valid && hw_ready);
       if (accept) begin
         accepted <= accepted + 7'd1;
