@@ -407,7 +407,10 @@ Timing at the ports
 Every output, the readies included, comes straight from a flop, and every input but
 ``srv_ready`` lands in a flop before any decision is made on it. ``srv_ready`` advances the
 output queue in the same cycle, because a registered ready would let a beat leave only every
-second cycle.
+second cycle. The output queue holds the head register and three buffer words. A beat leaves
+four cycles after the reissue unit plans it at the earliest, so with that third word a full
+rate needs no credit from a beat that leaves in the same cycle. ``srv_ready`` therefore reaches
+only the queue's control and the count of planned beats, and no issue decision.
 
 .. list-table::
    :header-rows: 1

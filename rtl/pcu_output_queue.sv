@@ -17,10 +17,12 @@ module pcu_output_queue (
 
   // CONTROL
 
-  logic [513:0] buffer [2];
-  logic [1:0]   buffer_valid;
-  logic         read_pointer;
-  logic         write_pointer;
+  localparam int WORDS = 3;
+
+  logic [513:0]     buffer [WORDS];
+  logic [WORDS-1:0] buffer_valid;
+  logic [1:0]       read_pointer;
+  logic [1:0]       write_pointer;
   logic         buffer_empty;
   logic         head_free;
   logic         head_load;
@@ -31,7 +33,7 @@ module pcu_output_queue (
   // pointers, never a data select.
   assign pop = srv_valid && srv_ready;
   assign head_free = !srv_valid || pop;
-  assign buffer_empty = buffer_valid == 2'b00;
+  assign buffer_empty = buffer_valid == '0;
   assign head_load = head_free && (!buffer_empty || arrival_valid);
   assign buffer_read = head_free && !buffer_empty;
   assign buffer_write = arrival_valid && !(head_free && buffer_empty);
@@ -40,17 +42,17 @@ module pcu_output_queue (
     if (rst) begin
       srv_valid <= 1'b0;
       buffer_valid <= '0;
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
+      read_pointer <= '0;
+      write_pointer <= '0;
     end else begin
       srv_valid <= head_load || !head_free;
       if (buffer_read) begin
         buffer_valid[read_pointer] <= 1'b0;
-        read_pointer <= !read_pointer;
+        read_pointer <= read_pointer == 2'(WORDS - 1) ? 2'd0 : read_pointer + 2'd1;
       end
       if (buffer_write) begin
         buffer_valid[write_pointer] <= 1'b1;
-        write_pointer <= !write_pointer;
+        write_pointer <= write_pointer == 2'(WORDS - 1) ? 2'd0 : write_pointer + 2'd1;
       end
     end
   end
@@ -88,13 +90,13 @@ module pcu_output_queue (
 
   // BUFFER
 
-  for (genvar index = 0; index < 2; index++) begin : entries
+  for (genvar index = 0; index < WORDS; index++) begin : entries
     logic         entry_clk;
     logic [513:0] word;
 
     pcu_clock_gate gate (
         .clk        (clk),
-        .enable     ((buffer_write && write_pointer == 1'(index)) || rst),
+        .enable     ((buffer_write && write_pointer == 2'(index)) || rst),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
     );

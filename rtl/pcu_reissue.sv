@@ -108,14 +108,14 @@ module pcu_reissue (
 
   // ISSUE ENGINE
 
-  localparam logic [1:0] QUEUE_DEPTH = 2'd3;  // output head register and two buffer words
+  localparam logic [2:0] QUEUE_DEPTH = 3'd4;  // output head register and three buffer words
 
   logic       busy;              // point beats of the taken patch remain
   logic [6:0] engine_patch;
   logic [4:0] engine_count;
   logic [1:0] beat;
   logic [2:0] low_bank;
-  logic [1:0] pending;           // beats planned and not yet left the block
+  logic [2:0] pending;           // beats planned and not yet left the block
   logic       issue_ok;
   logic       take;
   logic       skip;
@@ -123,7 +123,11 @@ module pcu_reissue (
   logic [4:0] first_point;
   logic       last_point_beat;
 
-  assign issue_ok = pending < QUEUE_DEPTH || pop;
+  // A beat leaves four cycles after its plan at the earliest. With a word
+  // to spare in the output queue, a full rate needs no credit from a beat
+  // leaving in the same cycle, so srv_ready only counts beats out here and
+  // never reaches the issue decisions.
+  assign issue_ok = pending < QUEUE_DEPTH;
   assign plan_point = issue_ok && busy;
   assign take = issue_ok && !busy && next_has_verdict && next_survive && next_drained && header_read_allowed;
   assign skip = next_has_verdict && !next_survive;
@@ -164,7 +168,7 @@ module pcu_reissue (
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= pending + 2'(take || plan_point) - 2'(pop);
+      pending <= pending + 3'(take || plan_point) - 3'(pop);
     end
   end
 
