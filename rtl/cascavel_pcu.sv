@@ -72,9 +72,9 @@ module cascavel_pcu #(
   // FRONT END
 
   logic [2:0]    enables;
-  logic [31:0]   eye_x;
-  logic [31:0]   eye_y;
-  logic [31:0]   eye_z;
+  logic [31:0]   eye_next_x;
+  logic [31:0]   eye_next_y;
+  logic [31:0]   eye_next_z;
   logic          hw_valid;
   logic [5:0]    hw_entry;
   logic [255:0]  hw_data;
@@ -111,9 +111,9 @@ module cascavel_pcu #(
       .pt_data      (pt_data),
       .pt_lane_valid(pt_lane_valid),
       .pt_lane_last (pt_lane_last),
-      .eye_x        (eye_x),
-      .eye_y        (eye_y),
-      .eye_z        (eye_z),
+      .eye_next_x   (eye_next_x),
+      .eye_next_y   (eye_next_y),
+      .eye_next_z   (eye_next_z),
       .enables      (enables),
       .hw_valid     (hw_valid),
       .hw_entry     (hw_entry),
@@ -189,9 +189,9 @@ module cascavel_pcu #(
       .ev_latency       (ev_latency),
       .count_error      (count_error),
       .enables          (enables),
-      .eye_x            (eye_x),
-      .eye_y            (eye_y),
-      .eye_z            (eye_z)
+      .eye_next_x       (eye_next_x),
+      .eye_next_y       (eye_next_y),
+      .eye_next_z       (eye_next_z)
   );
 
   pcu_reg_bridge bridge (

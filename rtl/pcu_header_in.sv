@@ -1,4 +1,4 @@
-// Header port skid registers, with the eye held for a header that waits.
+// Header port skid registers, each with the eye that its accepting edge leaves.
 module pcu_header_in (
     input  logic         clk,
     input  logic         rst,
@@ -7,7 +7,7 @@ module pcu_header_in (
     output logic         hdr_ready,
     input  logic [511:0] hdr_data,
     input  logic         stop,             // completion throttle
-    input  logic [95:0]  eye,              // live eye, z:y:x
+    input  logic [95:0]  eye_next,         // live eye after this edge, z:y:x
     output logic [6:0]   accepted,         // headers accepted, modulo 128
     output logic         head_valid,       // oldest header not yet taken
     output logic [511:0] head_data,
@@ -25,7 +25,6 @@ module pcu_header_in (
   logic         valid [2];
   logic         taken [2];             // handed to the header stage
   logic         written [2];           // low half sent to header bank 0
-  logic         eye_held [2];
   logic [511:0] data [2];
   logic [3:0]   age [2];
   logic [6:0]   number [2];
@@ -43,10 +42,11 @@ module pcu_header_in (
   assign accept = hdr_valid && hdr_ready;
 
   // A ready port always has the tail entry free, so the tail is loaded on
-  // every ready cycle and becomes valid only when a header came.
+  // every ready cycle and becomes valid only when a header came. It takes
+  // the eye that the accepting edge leaves, so an eye commit on that edge
+  // is already in.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic data_clk;
-    logic eye_clk;
 
     pcu_clock_gate data_gate (
         .clk        (clk),
@@ -62,24 +62,12 @@ module pcu_header_in (
     always_ff @(posedge data_clk) begin
       data_q <= hdr_data;
       number_q <= accepted;
+      eye_q <= eye_next;
     end
 
     assign data[entry] = data_q;
     assign number[entry] = number_q;
     assign held_eye[entry] = eye_q;
-
-    // The eye is copied on the first edge after acceptance, which gives the
-    // value that an eye commit on the accepting edge has already written.
-    pcu_clock_gate eye_gate (
-        .clk        (clk),
-        .enable     ((valid[entry] && !eye_held[entry]) || rst),
-        .test_enable(scan_en),
-        .gated_clk  (eye_clk)
-    );
-
-    always_ff @(posedge eye_clk) begin
-      eye_q <= eye;
-    end
   end
 
   // HAND-OFF
@@ -99,7 +87,7 @@ module pcu_header_in (
     end
   end
 
-  assign head_eye = eye_held[take_pointer] ? held_eye[take_pointer] : eye;
+  assign head_eye = held_eye[take_pointer];
   assign head_age = age[take_pointer];
 
   assign hw_valid = valid[write_pointer] && !written[write_pointer]
@@ -131,8 +119,6 @@ module pcu_header_in (
       taken[1] <= 1'b0;
       written[0] <= 1'b0;
       written[1] <= 1'b0;
-      eye_held[0] <= 1'b0;
-      eye_held[1] <= 1'b0;
       age[0] <= '0;
       age[1] <= '0;
       tail <= 1'b0;
@@ -147,7 +133,6 @@ module pcu_header_in (
         valid[entry] <= stays || (accept && tail == 1'(entry));
         taken[entry] <= stays && (taken[entry] || take_now[entry]);
         written[entry] <= stays && (written[entry] || write_now[entry]);
-        eye_held[entry] <= stays;
         age[entry] <= !valid[entry] ? 4'd0 : (age[entry] == 4'd15 ? 4'd15 : age[entry] + 4'd1);
       end
       tail <= tail ^ accept;

@@ -13,9 +13,9 @@ module pcu_registers (
     input  logic [3:0]  ev_latency,
     input  logic        count_error,
     output logic [2:0]  enables,
-    output logic [31:0] eye_x,
-    output logic [31:0] eye_y,
-    output logic [31:0] eye_z
+    output logic [31:0] eye_next_x,       // the live eye after this edge
+    output logic [31:0] eye_next_y,
+    output logic [31:0] eye_next_z
 );
 
   // ADDRESSES
@@ -75,17 +75,29 @@ module pcu_registers (
     end
   end
 
+  logic [31:0] eye_x;
+  logic [31:0] eye_y;
+  logic [31:0] eye_z;
+  logic        commit;
+
+  assign commit = write && access_address == EYE_COMMIT;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       eye_x <= '0;
       eye_y <= '0;
       eye_z <= '0;
-    end else if (write && access_address == EYE_COMMIT) begin
+    end else if (commit) begin
       eye_x <= shadow_x;
       eye_y <= shadow_y;
       eye_z <= shadow_z;
     end
   end
+
+  // A header accepted on this edge takes the eye that the edge leaves.
+  assign eye_next_x = commit ? shadow_x : eye_x;
+  assign eye_next_y = commit ? shadow_y : eye_y;
+  assign eye_next_z = commit ? shadow_z : eye_z;
 
   // LATENCY
 
