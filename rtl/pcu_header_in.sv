@@ -125,7 +125,6 @@ module pcu_header_in (
       take_pointer <= 1'b0;
       take_copy <= '0;
       write_pointer <= 1'b0;
-      accepted <= '0;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
         logic stays;
@@ -139,11 +138,32 @@ module pcu_header_in (
       take_pointer <= take_pointer ^ head_take;
       take_copy <= take_copy ^ {4{head_take}};
       write_pointer <= write_pointer ^ (hw_valid && hw_ready);
-      if (accept) begin
-        accepted <= accepted + 7'd1;
-      end
     end
   end
+
+  // ACCEPTED COUNT
+
+  // The count has a clock gate of its own, so hdr_valid reaches only the
+  // gate's enable. As an enable in the data path it was mapped as the carry
+  // into the increment, behind the long wire from the port.
+  logic count_clk;
+
+  pcu_clock_gate count_gate (
+      .clk        (clk),
+      .enable     (accept || rst),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      accepted <= '0;
+    end else begin
+      accepted <= accepted + 7'd1;
+    end
+  end
+
+  // READY
 
   always_ff @(posedge clk) begin
     if (rst) begin
