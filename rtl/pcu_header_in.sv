@@ -1,4 +1,4 @@
-// Header port skid registers, with the eye held for a header that waits.
+// Header port skid registers, each with the eye that its accepting edge leaves.
 module pcu_header_in (
     input  logic         clk,
     input  logic         rst,
@@ -7,7 +7,7 @@ module pcu_header_in (
     output logic         hdr_ready,
     input  logic [511:0] hdr_data,
     input  logic         stop,             // completion throttle
-    input  logic [95:0]  eye,              // live eye, z:y:x
+    input  logic [95:0]  eye_next,         // live eye after this edge, z:y:x
     output logic [6:0]   accepted,         // headers accepted, modulo 128
     output logic         head_valid,       // oldest header not yet taken
     output logic [511:0] head_data,
@@ -25,30 +25,32 @@ module pcu_header_in (
   logic         valid [2];
   logic         taken [2];             // handed to the header stage
   logic         written [2];           // low half sent to header bank 0
-  logic         eye_held [2];
   logic [511:0] data [2];
   logic [3:0]   age [2];
   logic [6:0]   number [2];
   logic [95:0]  held_eye [2];
-  logic         head;
   logic         accept;
-  logic         tail;
-  logic [1:0]   write;
+  logic         tail;                  // entry for the next accepted header
+  logic         take_pointer;          // entry for the next header stage
+  logic [3:0]   take_copy;             // the same, one per quarter of the data select
+  logic         write_pointer;         // entry for the next bank 0 write
 
+  // Entries are filled, taken and written in turn, so each side keeps its
+  // own pointer. The header stage then reads its data through a select
+  // straight from a flop, and hdr_valid reaches only the valid flags and
+  // the counters.
   assign accept = hdr_valid && hdr_ready;
-  assign tail = valid[head] ? !head : head;
-  assign write[0] = accept && !tail;
-  assign write[1] = accept && tail;
 
-  // The eye is copied on the first edge after acceptance, which gives the
-  // value that an eye commit on the accepting edge has already written.
+  // A ready port always has the tail entry free, so the tail is loaded on
+  // every ready cycle and becomes valid only when a header came. It takes
+  // the eye that the accepting edge leaves, so an eye commit on that edge
+  // is already in.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic data_clk;
-    logic eye_clk;
 
     pcu_clock_gate data_gate (
         .clk        (clk),
-        .enable     (write[entry] || rst),
+        .enable     ((hdr_ready && tail == 1'(entry)) || rst),
         .test_enable(scan_en),
         .gated_clk  (data_clk)
     );
@@ -60,54 +62,51 @@ module pcu_header_in (
     always_ff @(posedge data_clk) begin
       data_q <= hdr_data;
       number_q <= accepted;
+      eye_q <= eye_next;
     end
 
     assign data[entry] = data_q;
     assign number[entry] = number_q;
     assign held_eye[entry] = eye_q;
-
-    pcu_clock_gate eye_gate (
-        .clk        (clk),
-        .enable     ((valid[entry] && !eye_held[entry]) || rst),
-        .test_enable(scan_en),
-        .gated_clk  (eye_clk)
-    );
-
-    always_ff @(posedge eye_clk) begin
-      eye_q <= eye;
-    end
   end
 
   // HAND-OFF
 
-  logic take_sel;
-  logic write_sel;
   logic take_now [2];
   logic write_now [2];
   logic release_now [2];
 
-  assign take_sel = (valid[head] && !taken[head]) ? head : !head;
-  assign write_sel = (valid[head] && !written[head]) ? head : !head;
+  assign head_valid = valid[take_pointer] && !taken[take_pointer];
 
-  assign head_valid = valid[take_sel] && !taken[take_sel];
-  assign head_data = data[take_sel];
-  assign head_eye = eye_held[take_sel] ? held_eye[take_sel] : eye;
-  assign head_age = age[take_sel];
+  // The data select has over 500 loads, so each quarter of it has its own
+  // copy of the take pointer. The copies toggle on their own, which keeps
+  // synthesis from merging them.
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      head_data[128*quarter +: 128] = data[take_copy[quarter]][128*quarter +: 128];
+    end
+  end
 
-  assign hw_valid = valid[write_sel] && !written[write_sel] && (taken[write_sel] || (head_take && take_sel == write_sel));
-  assign hw_entry = number[write_sel][5:0];
-  assign hw_data = data[write_sel][255:0];
+  assign head_eye = held_eye[take_pointer];
+  assign head_age = age[take_pointer];
+
+  assign hw_valid = valid[write_pointer] && !written[write_pointer]
+                  && (taken[write_pointer] || (head_take && take_pointer == write_pointer));
+  assign hw_entry = number[write_pointer][5:0];
+  assign hw_data = data[write_pointer][255:0];
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
-      take_now[entry] = head_take && take_sel == 1'(entry);
-      write_now[entry] = hw_valid && hw_ready && write_sel == 1'(entry);
+      take_now[entry] = head_take && take_pointer == 1'(entry);
+      write_now[entry] = hw_valid && hw_ready && write_pointer == 1'(entry);
       release_now[entry] = valid[entry] && (taken[entry] || take_now[entry]) && (written[entry] || write_now[entry]);
     end
   end
 
   // STATE
 
+  // A free entry keeps its flags and age at zero, so a new header needs no
+  // clear on the accepting edge.
   logic [1:0] held;
 
   assign held = {1'b0, valid[0] && !release_now[0]} + {1'b0, valid[1] && !release_now[1]};
@@ -120,36 +119,51 @@ module pcu_header_in (
       taken[1] <= 1'b0;
       written[0] <= 1'b0;
       written[1] <= 1'b0;
-      eye_held[0] <= 1'b0;
-      eye_held[1] <= 1'b0;
       age[0] <= '0;
       age[1] <= '0;
-      head <= 1'b0;
-      accepted <= '0;
+      tail <= 1'b0;
+      take_pointer <= 1'b0;
+      take_copy <= '0;
+      write_pointer <= 1'b0;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
-        if (write[entry]) begin
-          valid[entry] <= 1'b1;
-          taken[entry] <= 1'b0;
-          written[entry] <= 1'b0;
-          eye_held[entry] <= 1'b0;
-          age[entry] <= '0;
-        end else begin
-          age[entry] <= age[entry] == 4'd15 ? 4'd15 : age[entry] + 4'd1;
-          valid[entry] <= valid[entry] && !release_now[entry];
-          taken[entry] <= taken[entry] || take_now[entry];
-          written[entry] <= written[entry] || write_now[entry];
-          eye_held[entry] <= eye_held[entry] || valid[entry];
-        end
+        logic stays;
+        stays = valid[entry] && !release_now[entry];
+        valid[entry] <= stays || (accept && tail == 1'(entry));
+        taken[entry] <= stays && (taken[entry] || take_now[entry]);
+        written[entry] <= stays && (written[entry] || write_now[entry]);
+        age[entry] <= !valid[entry] ? 4'd0 : (age[entry] == 4'd15 ? 4'd15 : age[entry] + 4'd1);
       end
-      if (valid[head] && release_now[head]) begin
-        head <= !head;
-      end
-      if (accept) begin
-        accepted <= accepted + 7'd1;
-      end
+      tail <= tail ^ accept;
+      take_pointer <= take_pointer ^ head_take;
+      take_copy <= take_copy ^ {4{head_take}};
+      write_pointer <= write_pointer ^ (hw_valid && hw_ready);
     end
   end
+
+  // ACCEPTED COUNT
+
+  // The count has a clock gate of its own, so hdr_valid reaches only the
+  // gate's enable. As an enable in the data path it was mapped as the carry
+  // into the increment, behind the long wire from the port.
+  logic count_clk;
+
+  pcu_clock_gate count_gate (
+      .clk        (clk),
+      .enable     (accept || rst),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      accepted <= '0;
+    end else begin
+      accepted <= accepted + 7'd1;
+    end
+  end
+
+  // READY
 
   always_ff @(posedge clk) begin
     if (rst) begin
