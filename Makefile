@@ -5,7 +5,7 @@ PLACED := build/flow/results/asap7/cascavel_pcu/base/3_place.odb
 FINAL_DIR := build/flow/results/asap7/cascavel_pcu/base
 FINAL := $(FINAL_DIR)/6_final.odb
 
-.PHONY: all ci model cases-check unit bench mutants gpl-checks early check-floorplan signoff signoff-run \
+.PHONY: all ci model cases-check unit bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
 	reset-sim slvt-share scan-shift final-floorplan
 
 all: flow-ci
@@ -28,9 +28,13 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/mutants
 
 # The flow checks run on the global placement, the floorplan check on the legal placement,
-# because cells beside the notch may overlap it until they are legalized.
-gpl-checks: flow-gpl
-	$(MAKE) -f flow/flow.mk flow-checks PCU_CHECK_STAGE=3_3_place_gp
+# because cells beside the notch may overlap it until they are legalized. CI places in the
+# variant of flow-ci, without the timing passes.
+gpl-checks:
+	$(MAKE) -f flow/flow.mk flow-ci
+
+place-ci:
+	$(MAKE) -f flow/flow.mk flow-ci-place
 
 early: $(PLACED)
 	signoff run $(CONFIG) --early $(PLACED) --out $(OUT)/early
@@ -69,12 +73,13 @@ signoff-run:
 
 # CI
 # Every step runs, and the closing line counts them.
-CI_STEPS := model cases-check unit mutants gpl-checks flow-place check-floorplan early
+CI_STEPS := model cases-check unit mutants gpl-checks place-ci check-floorplan early
+ci: PLACED := build/flow/results/asap7/cascavel_pcu/ci/3_place.odb
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step PLACED=$(PLACED); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \

@@ -49,6 +49,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 export POST_RESIZE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PCU_ROOT)/flow/supplies.tcl
+export TNS_END_PERCENT = 100
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PCU_ROOT)/flow/cts_pre.tcl
@@ -62,7 +64,6 @@ export PCU_CTS_REPAIR ?=
 # Flat sign-off reads hold a few ps worse than the flow.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -37,7 +37,7 @@ $(eval $(call settings,place,PLACEMENT))
 $(eval $(call settings,cts,CLOCK TREE))
 $(eval $(call settings,route,ROUTING))
 
-.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-ci flow-ci-floorplan flow-reports \
+.PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-ci flow-ci-place flow-ci-floorplan flow-reports \
 	flow-picture flow-feed-points flow-clean
 
 # SYNTHESIS
@@ -65,8 +65,13 @@ $(PCU_RESULTS)/3_3_place_gp.odb: $(PCU_RESULTS)/2_floorplan.odb $(PCU_BUILD)/sta
 
 flow-gpl: $(PCU_RESULTS)/3_3_place_gp.odb
 
+# Timing repair after legalization, with ideal clocks, takes the last long paths that placement
+# left; the repaired database becomes the placement result.
+PCU_PLACE_REPAIR ?= 1
 $(PCU_RESULTS)/3_place.odb: $(PCU_RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(if $(filter 1,$(PCU_PLACE_REPAIR)),$(ORFS) do-3_6_place_repair_timing,cp $(PCU_RESULTS)/3_5_place_dp.odb $(PCU_RESULTS)/3_6_place_repair_timing.odb)
+	cp $(PCU_RESULTS)/3_6_place_repair_timing.odb $@
 
 flow-place: $(PCU_RESULTS)/3_place.odb
 
@@ -107,9 +112,9 @@ flow-checks: $(PCU_CHECK_ODB)
 		RUN_LOG_NAME_STEM=checks_$(basename $(notdir $(sdc))) PCU_CHECK_STAGE=$(PCU_CHECK_STAGE) \
 		PCU_CHECK_ODB=$(PCU_CHECK_ODB) PCU_CHECK_SDC=$(sdc) &&) true
 
-# CI places without timing or routability passes, in a variant of its own, to stay near its
-# time budget; the checks do not depend on them.
-PCU_CI = $(MAKE) -f $(PCU_ROOT)/flow/flow.mk PCU_VARIANT=ci \
+# CI places without timing or routability passes or timing repair, in a variant of its own, to
+# stay near its time budget; the checks do not depend on them.
+PCU_CI = $(MAKE) -f $(PCU_ROOT)/flow/flow.mk PCU_VARIANT=ci PCU_PLACE_REPAIR=0 \
 	PCU_ORFS_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 flow-ci:
 	$(PCU_CI) flow-gpl
@@ -117,8 +122,10 @@ flow-ci:
 
 # Port buffers can stand over the notch edge until legalization, so the floorplan check reads
 # the detailed placement.
-flow-ci-floorplan: flow-ci
+flow-ci-place:
 	$(PCU_CI) flow-place
+
+flow-ci-floorplan: flow-ci flow-ci-place
 	python3 $(PCU_ROOT)/scripts/check_floorplan.py $(PCU_BUILD)/results/asap7/cascavel_pcu/ci/3_place.odb
 
 # REPORTS
