@@ -6,8 +6,8 @@ below was shown with a concrete failing case, and the plan was fixed. No require
 Rows 1 to 12 come from that review. Rows 13 to 15 were found afterwards by working the same
 kind of cases through the fixed plan on paper. No simulation was run to find them.
 
-The last column gives the state of the covering test or run, from the bench run at commit
-2bf3a87 (SLOTS 12).
+The last column gives the state of the covering test or run, from the bench run on the
+testbench of commit 5608963 (SLOTS 12) and the runs in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ The last column gives the state of the covering test or run, from the bench run 
        the east column.
      - Floorplan run at global route in ``runs/`` with its congestion map and layout picture.
        CI floorplan check (``scripts/check_floorplan.py``) on macro orientation and pin sides.
-     - open: the CI floorplan check holds the facing columns; no global-route run with a congestion map yet
+     - run 04 and run 05 (global route with no overflow after 21 rounds, congested tiles listed by round); the CI floorplan check holds the facing columns; no congestion map picture yet
    * - 2
      - 3-point patches on four lanes in step, headers ahead, complete four patches every three
        beats against one verdict a cycle. Patch 11 got its verdict 10 cycles after acceptance,
@@ -125,7 +125,7 @@ The last column gives the state of the covering test or run, from the bench run 
      - Every clock gate's enable includes its domain's reset.
      - ``core_reset``, ``cfg_reset`` and ``both_resets`` in mid-traffic with ``srv_ready``
        low. Four-state reset simulation.
-     - core_reset passes; the four-state reset simulation is not written yet
+     - core_reset passes; ``scripts/reset_sim`` (four-state, Icarus) finds no unknown control output after both resets
    * - 13
      - Reissue could read a patch's points before they left the lane write queue. Four lanes
        complete together while older 3-point survivors are read from banks 0 and 1, the reads
@@ -135,7 +135,7 @@ The last column gives the state of the covering test or run, from the bench run 
        header write of its entry is written. A culled patch's entry is freed only after its
        queued writes drain.
      - ``short``, ``workload``, ``backpressure``.
-     - fixed in the store; the runs pass, but none was shown to reach the case
+     - fixed in the store; the runs pass, but none reaches the case, and the mutant that removes the wait survives (see the verification note)
    * - 14
      - With a negative cutoff the plan rounded the squared length toward culling. Apex
        (0, 1, 0), eye (1, -2^-30, 0), axis (1, 0, 0), cutoff 0xBF3504F3 culled a visible
@@ -152,4 +152,4 @@ The last column gives the state of the covering test or run, from the bench run 
      - Only the lanes that wait for a slot or a buffer entry are held. The other lanes of the
        beat go on.
      - ``late_headers`` and ``short`` at ``SLOTS`` 12. RTL assertion on the 9-cycle bound.
-     - fixed in the point input; short and late_headers pass, but the exact case is not a directed test yet
+     - fixed in the point input; short and late_headers pass, and late_headers now ends with a segment in which lanes wait for slots beside last points

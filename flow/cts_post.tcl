@@ -1,3 +1,7 @@
+# SUPPLY PINS
+# The tree's buffers are not on the rails until global_connect runs.
+global_connect
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
