@@ -1,5 +1,5 @@
 # CLOCK GATE SPLIT
-# Synthesis leaves one gate for each enable, and some drive over a thousand flops. The tree
+# Synthesis leaves one gate for each enable, and some drive over 700 flops. The tree
 # under such a gate runs several levels deeper than the tree of the ungated flops, and the
 # tree builder does not balance that out (about 500 ps of skew). Each gate is therefore
 # cloned, so that every copy drives one cluster of nearby flops and sits at its middle.

@@ -6,32 +6,46 @@ Timing is at SS (0.63 V, 100 C) with placement parasitics unless the record says
 the clocks are still ideal. Area is the standard cells and taps, next to 15,561 um2 of SRAMs in
 an L-shaped core of 79,443 um2 (the stand-in of run 01 had its own outline).
 
-=====================================  ===============  =========  ============  =================  ========  =====  ==========
-Run                                    Stage reached    WNS (ps)   TNS (ns)      Hold, FF (ps)      Overflow  DRC    Area (um2)
-=====================================  ===============  =========  ============  =================  ========  =====  ==========
-`01 <01_stub_flow.rst>`_ stand-in      global place     not run    not run       not run            not run   none   not kept
-`02 <02_first_placement.rst>`_         detail place     -581.4     not counted   -16.0, ideal       not run   none   21,549
-`03 <03_placement.rst>`_               global route     -686.7     -2,074        -15.9, ideal       29,079    none   21,621
-`04 <04_column_gaps.rst>`_             global route     -882.4     -2,518        -14.1, ideal       817       none   21,964
-=====================================  ===============  =========  ============  =================  ========  =====  ==========
+=================================  ===============  ========  ===========  =============  ========  ====  ==========
+Run                                Stage reached    WNS (ps)  TNS (ns)     Hold, FF (ps)  Overflow  DRC   Area (um2)
+=================================  ===============  ========  ===========  =============  ========  ====  ==========
+`01 <01_stub_flow.rst>`_ stand-in  global place     not run   not run      not run        not run   none  not kept
+`02 <02_first_placement.rst>`_     detail place     -581.4    not counted  -16.0, ideal   not run   none  21,549
+`03 <03_placement.rst>`_           global route     -686.7    -2,074       -15.9, ideal   29,079    none  21,621
+`04 <04_column_gaps.rst>`_         global route     -882.4    -2,518       -14.1, ideal   817       none  21,964
+`05 <05_first_full_pass.rst>`_     global route     -1,017.7  -338.7       not read       0         none  22,005
+`06 <06_placement_repair.rst>`_    place, repaired  -6.8      -0.06        +0.1, ideal    592       none  20,952
+=================================  ===============  ========  ===========  =============  ========  ====  ==========
 
-No run has reached detailed routing yet, so there is no DRC count. Runs 03 and 04 were routed
-globally only, for the congestion estimate.
+No run has finished detailed routing yet, so there is no DRC count. Runs 03, 04 and 06 were
+routed globally for the congestion estimate only (five rounds). Run 05 was routed globally in
+full, and its timing is read after the clock tree with propagated clocks and no repair; its
+detailed routing ran out of memory.
 
 Checks seen to fail
 -------------------
 
-Every check that the flow runs was shown to fail once on a damaged copy in the build folder
-(``build/flow/damaged``), made from the database of run 02:
+Every check that the flow runs was shown to fail once on a damaged copy in the build folder,
+made from the database of run 02 (the last two rows from a stitched clock-tree database of run 05
+and from the placed database of run 05):
 
-======================================  ===================================================================
-Damage                                  What failed
-======================================  ===================================================================
-``hdr_valid`` misspelt in the SDC       ``FAIL sdc: [WARNING STA-0366] port 'hdr_vaild' not found.``
-Survivor output delays removed          ``FAIL timing: Warning: There are 515 unconstrained endpoints.``
-Header bank moved into the notch        ``FAIL sram: store.header_bank_low.macro reaches into the notch``
-SRAM VDD pin disconnected               ``FAIL supply: store.point_store.banks\[3\].sram.macro/VDD is not on VDD``
-Same notch copy, ``check_floorplan.py`` ``FAIL sram: store.header_bank_low.macro is R180, so its pins do not face west``
-======================================  ===================================================================
+=======================================  ============================================================================================
+Damage                                   What failed
+=======================================  ============================================================================================
+``hdr_valid`` misspelt in the SDC        ``FAIL sdc: [WARNING STA-0366] port 'hdr_vaild' not found.``
+Survivor output delays removed           ``FAIL timing: Warning: There are 515 unconstrained endpoints.``
+Header bank moved into the notch         ``FAIL sram: store.header_bank_low.macro reaches into the notch``
+SRAM VDD pin disconnected                ``FAIL supply: store.point_store.banks\[3\].sram.macro/VDD is not on VDD``
+Same notch copy, ``check_floorplan.py``  ``FAIL sram: store.header_bank_low.macro is R180, so its pins do not face west``
+One SI cut on a stitched database        ``FAIL scan: chain 4 does not run from scan_in[4] to scan_out[4] (broken after 1132 flops)``
+Placed database, ``--stitched``          ``FAIL scan: chain 0 does not run from scan_in[0] to scan_out[0] (broken after 0 flops)``
+=======================================  ============================================================================================
 
 Run 01 also failed the flow checks on real faults of the flow (see its record).
+
+The project's own checks in ``scripts/`` were each seen to fail on a damaged input in the build
+folder: ``scan_shift`` on a netlist with one SI of chain 3 tied low and on a chain list one flop
+short, ``reset_sim`` on a copy of the register bridge whose ``reg_ack`` has no reset, and
+``slvt_share.py`` on a netlist with every RVT cell renamed SLVT (85.9%). ``flow/scan_stitch.tcl``
+stops when it finds a ``scan_out`` driven by anything but a tie cell, as on a second run over its
+own output.
