@@ -149,12 +149,12 @@ power, ir  could not run: no routed net to extract
 drc, lvs   could not run: no GDS
 =========  ===========================================================================
 
-Two faults of the flow came out of it. The clock-tree buffers were never tied to the rails,
-because only the final report runs ``global_connect``, so ``flow/cts_post.tcl`` and the global
-route step now run it. The register names of the synthesized netlist do not follow the RTL's
-for multi-dimensional arrays and some registers (the core reset copy became ``_268568_``),
-which leaves the RTL comparison to random simulation and to name matching that fails. The
-netlist has to keep the RTL's register names before that check can pass.
+Two faults came out of it. The clock-tree buffers were never tied to the rails, because only
+the final report runs ``global_connect``, so ``flow/cts_post.tcl`` and the global route step now
+run it. The RTL comparison leaves 7,031 registers unmatched by name (two-dimensional arrays
+such as ``front.completion_queue.entry_cycle[0][0]`` among them) and finds 135 that differ, for
+example ``front.verdict.g_carry.g_stage[1].stage_q``. The netlist carries those names, and the
+final netlist equals the synthesized one, so the cause is still to be found.
 
 Not done: detailed routing, fill, GDS, extraction, and the timing, power, drop, DRC and LVS
 checks.
