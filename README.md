@@ -8,60 +8,71 @@ patches to the tessellator in arrival order. Every rounding favours survival. Th
 hardened flat in ASAP7 at 900 MHz, with ten 64x256 SRAMs holding 1,024 control points and 64
 headers, and an L-shaped outline whose northeast notch takes the tessellator's factor buffer.
 
-![Placement of the full RTL with gaps between the column SRAMs (run 04)](runs/04_column_gaps.png)
+![Placement of the retimed RTL after timing repair (run 06)](runs/06_placement_repair.png)
 
 ## Status
 
-**Not signed off.** The RTL, testbench, reference model and flow through placement are in; the
-design is not routed and no whole `signoff` run has been made. Figures below come from the
-bench run at commit 2bf3a87 (`signoff run --only lock,design,bench`, SLOTS 12) and from run 04
-in `runs/` (placement of the RTL as it stood on top of ebfbbb7, SLOTS 16, cone test at 7
-stages). Every open item is listed in `signoff/pending`.
+**Not signed off.** The RTL, testbench, reference model and the flow through placement, clock
+tree and global routing are in. Detailed routing runs out of the machine's 47 GB of memory, so
+there is no routed database, no GDS, and no whole `signoff` run on a final layout yet. Figures
+below come from the sign-off trial and runs in `runs/`: run 05 (commit 48424ac, RTL of 0449afa,
+through global route), run 06 (RTL of 70873b0, placement with repair) and the bench, coverage and
+mutant runs on the testbench of commit 5608963. Every open item is listed in `signoff/pending`.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model with
   exact-arithmetic checks, and generated test cases.
-- Full-size RTL: ten SRAMs, four lanes, the cone test at eight stages and the frustum test at
-  three, each stage at most about 810 ps of logic in a quick synthesis at SS.
-- All twelve testbench runs pass, among them the workload with its three figures and every
-  traffic class at 4.0 cycles per patch or less.
-- The flow places the design on the generated L-shaped floorplan, and `signoff run --early`
-  passes on the placed database.
+- Full-size RTL at SLOTS 12: ten SRAMs, four lanes, the cone test at eight stages and the
+  frustum test at three. All twelve testbench runs pass, among them the workload with its three
+  figures. Coverage is 99.8% of lines and 98.7% of branches, and runs in CI.
+- Placed timing at SS: -6.8 ps after the flow's repair at ideal clocks (run 06), within 5% of
+  the 1111 ps period. The slot update loop has 158.5 ps of slack.
+- Scan: every flop is a scan flop, stitched by location into eight chains before the clock
+  tree. The floorplan check follows every chain from `scan_in` to `scan_out`.
+- In the sign-off trial on the globally routed run 05 database, gate-level simulation,
+  equivalence of the final and the synthesized netlist, structure, crossings, size, placement
+  and macros pass.
+- The project's own checks: four-state reset simulation in Icarus (passes), SLVT share (10.4%,
+  run 06), floorplan and scan check, scan shift simulation (passed on a stitched placed netlist;
+  needs the final netlist for the record).
 
 Open:
-- Mutants: 16 of 30 caught over all modules against 26 needed (the control draw passes). Most
-  survivors sit in the FP32 adders and product trees, which the case files do not reach bit by
-  bit. Coverage joins CI at RTL freeze.
-- Size: synthesis gives about three times the planned 50,000 cells, most of it in the cone test.
-- Timing: setup at SS missed by 882 ps at placement in run 04, before the cone test was
-  re-pipelined; not yet measured on the current RTL. The worst path, from the patch table into
-  the frustum test, needs another pipeline stage. The slot update loop missed by 237 ps,
-  because its BF16 compare was mapped as a ripple of majority gates.
-- Global routing: gaps between the column SRAMs cut the overflow from 29,079 (run 03) to 817
-  (run 04), all of it over the east column.
-- Scan stitching, clock trees, routing, GDS, the whole sign-off run, the four-state reset
-  simulation, the SLVT share and the IR drop.
-- The outline is not frozen, and RTL freeze has not been declared.
+- Detailed routing: the router was killed at 40 GB, 40% into its first round (run 05). Its
+  memory follows the amount of wire, not the thread count, so the cell count (about three times
+  the plan's 50,000) has to come down, or the wire with it, before the block can be routed here.
+- Timing after the clock tree: setup missed by 1,017.7 ps in run 05 (older RTL, no repair),
+  worst at the clock-gate enables, whose gates see the clock about 150 to 200 ps before their
+  flops, and at the loads of the single reset copy.
+- Hold repair after the tree did not converge (15,454 buffers in 30 minutes) while setup was
+  missed that far.
+- Mutants: 23 of 30 over all modules against 26 needed. Five survivors were argued to change no
+  output, and two are not reached by any traffic tried.
+- The RTL comparison of the sign-off trial leaves 7,031 registers unmatched by name.
+- Fill, GDS, extraction, timing at both corners on extracted wires, power, IR drop, DRC and LVS
+  wait on a routed database. The SRAM view is typical only, so every figure through an SRAM is
+  an estimate. The outline is not frozen, and RTL freeze has not been declared.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | setup WNS -882 ps at placement | run 04 |
-| Placed cells | about 50,000 | 165,619 at SLOTS 16 | run 04 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -6.8 ps at placement, ideal clocks; -1,017.7 ps after the tree, no repair, older RTL | runs 06, 05 |
+| Placed cells | about 50,000 | 149,292 (no taps) | run 06 |
+| Synthesized cells | at most 150,000 (size bar) | 144,887 | run 06 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
-| Utilization of the L | 46% | 47.2% | run 04 |
-| Slot file area, update-loop slack at SS | reported | 752 um2 (2,064 flops, run 03), -237 ps | run 04 |
-| Global route overflow | none | 817 | run 04 |
-| Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 | bench, 2bf3a87 |
-| Cycles per 16-point patch, all survive | at most 5.0 | 5.0 | bench, 2bf3a87 |
-| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every run | bench, 2bf3a87 |
-| Rate in every traffic class | at most 4.0 | met in all 15 classes | bench, 2bf3a87 |
-| Hold at SS and FF | no violation | not measured | |
-| SLVT share | at most 32% of cells | 8.7% | run 03 |
-| Static IR drop | within 3% per rail | not measured | |
-| Signal layers | M1 to M7 | M7 set as the top routing layer; not routed | flow settings |
+| Utilization of the L | 46% | 46.6% | run 05 |
+| Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +158.5 ps | run 06 |
+| Global route overflow | none | 0 after 21 rounds | run 05 |
+| Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 | bench, 5608963 |
+| Cycles per 16-point patch, all survive | at most 5.0 | 5.0 | bench, 5608963 |
+| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every run | bench, 5608963 |
+| Hold at SS and FF | no violation | +0.1 ps at FF, ideal clocks; not met after the tree | runs 06, 05 |
+| SLVT share | at most 32% of cells | 10.4% | run 06 |
+| Static IR drop | within 3% per rail | not measured (no routed database) | |
+| Signal layers | M1 to M7 | global route on M2 to M7 | run 05 |
+| Mutants caught | 26 of 30 | 23 of 30 | mutants, 5608963 |
+| Coverage, lines and branches | 90% | 99.8%, 98.7% | coverage, 5608963 |
 
 ## Layout of the repository
 
@@ -74,7 +85,7 @@ Open:
 | `tests/unit/` | Unit check of the FP32 cone and frustum units against the model |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks and the floorplan generator |
-| `scripts/` | The project's own checks of the placed design |
+| `scripts/` | The project's own checks: floorplan and scan chains, scan shift simulation, four-state reset simulation, SLVT share |
 | `signoff/` | Sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | Plan, interface, design review, integration notes and verification plan |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -89,10 +100,12 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, case check, unit check, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and supply checks, detailed placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | The test command: model checks, case check, unit check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement in its CI variant with the constraint and supply checks, detailed placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | The reference model's own checks |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make flow-place` | Synthesis, floorplan, global and detailed placement |
-| `make mutants` | `signoff run --only lock,design,bench,mutants` |
+| `make mutants` | `signoff run --only lock,design,bench,mutants,coverage` |
+| `make flow-place` | Synthesis, floorplan, placement and timing repair at ideal clocks |
+| `make flow-final` | The flow on to the clock tree, routing, fill and GDS |
+| `make signoff` | `make flow-final`, then the whole `signoff run` and the project's own checks (reset simulation, SLVT share, scan shift, floorplan and chains) |
 
 `build/` is where everything is built. It may be a link to a cache folder.
