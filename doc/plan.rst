@@ -247,6 +247,21 @@ and the pipeline stages of the cone and frustum units. Every gate's enable inclu
 domain's reset, because a synchronous reset acts only on an edge that reaches the flop.
 Without it, gated valid flags and pointers would keep their values through a reset.
 
+The clock tree is built after the scan chains are stitched. Synthesis leaves one ICG for each
+enable, with up to 742 flops behind one gate, and the tree under such a gate runs several levels
+deeper than the tree of the ungated flops. The tree builder does not balance that out (about
+500 ps of skew in run 05), so the flow first clones every gate, and each copy drives one cluster
+of at most 32 nearby flops. The SRAM clock pins stay on the tree builder's macro tree, which
+balances them against the register tree. In run 05 their mean clock arrival at SS was 526 to
+599 ps, within the 471 to 630 ps of the flops. Moving them onto the nearest ungated register
+leaf does not work here, because the flops beside the SRAMs are all gated and the nearest
+ungated leaf is far away. After the tree the SDC is sourced again, so that the port budgets
+count from the mean clock arrival.
+
+A clock gate sees the clock about 150 to 200 ps before its flops, so a gate enable has that much
+less of the cycle than a flop input, and it reaches every copy of its gate. Gate enables must
+therefore come straight from a flop.
+
 Full scan:
 
 - Flops are swapped to SDFH by an odb script after the floorplan, because ``scan_replace``
