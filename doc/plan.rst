@@ -230,10 +230,12 @@ the second synchronizer stage hands the request to the core, and the acknowledge
 5 ns period to spare.
 
 Each reset pin is asynchronous and goes through a two-stage synchronizer (``pcu_reset_sync``)
-in its own domain, followed by one registered copy that fans out to the units' synchronous
-resets. The units therefore see a reset three to four edges after the pin falls. Every control
-flop clears on the first edge it sees, so the core pipelines need far less than the minimum
-length. The longest need is the register bridge after ``cfg_rst_n``. It must stay in reset while its
+in its own domain. Each unit of the core domain then takes its own registered copy of the
+synchronized reset (``pcu_reset_copies``), and all copies are loaded on the same edge. A single
+copy would drive about 17,000 loads across the whole block. The copies carry a keep attribute,
+because synthesis would otherwise merge them back into one register. The units therefore see a
+reset three to four edges after the pin falls. Every control flop clears on the first edge
+it sees, so the core pipelines need far less than the minimum length. The longest need is the register bridge after ``cfg_rst_n``. It must stay in reset while its
 request falls in the core (under one ``cfg_clk`` cycle) and the acknowledge comes back through
 two ``cfg_clk`` stages, and up to one more cycle is lost in sampling the pin, about four
 ``cfg_clk`` cycles in all.

@@ -35,10 +35,10 @@ module cascavel_pcu #(
 
   // RESETS
 
-  logic core_rst_sync;
-  logic cfg_rst_sync;
-  logic rst;
-  logic cfg_rst;
+  logic       core_rst_sync;
+  logic       cfg_rst_sync;
+  logic [1:0] register_rst;              // registers, bridge
+  logic       cfg_rst;
 
   pcu_reset_sync core_reset_sync (
       .clk        (core_clk),
@@ -54,11 +54,16 @@ module cascavel_pcu #(
       .rst        (cfg_rst_sync)
   );
 
-  // Units take these copies and must not register them again, because the
+  // Every unit takes its own registered copy of the core reset, all loaded on
+  // the same edge. A unit must not register its copy again, because the
   // readies and srv_valid have only one spare cycle against the reset timing.
-  always_ff @(posedge core_clk) begin
-    rst <= core_rst_sync;
-  end
+  pcu_reset_copies #(
+      .COPIES(2)
+  ) register_reset (
+      .clk     (core_clk),
+      .rst_sync(core_rst_sync),
+      .rst     (register_rst)
+  );
 
   always_ff @(posedge cfg_clk) begin
     cfg_rst <= cfg_rst_sync;
@@ -101,7 +106,7 @@ module cascavel_pcu #(
       .SLOTS(SLOTS)
   ) front (
       .clk          (core_clk),
-      .rst          (rst),
+      .rst_sync     (core_rst_sync),
       .scan_en      (scan_en),
       .hdr_valid    (hdr_valid),
       .hdr_ready    (hdr_ready),
@@ -142,7 +147,7 @@ module cascavel_pcu #(
 
   pcu_store store (
       .clk       (core_clk),
-      .rst       (rst),
+      .rst_sync  (core_rst_sync),
       .scan_en   (scan_en),
       .hw_valid  (hw_valid),
       .hw_entry  (hw_entry),
@@ -177,7 +182,7 @@ module cascavel_pcu #(
 
   pcu_registers registers (
       .clk              (core_clk),
-      .rst              (rst),
+      .rst              (register_rst[0]),
       .access_valid     (access_valid),
       .access_write     (access_write),
       .access_address   (access_address),
@@ -204,7 +209,7 @@ module cascavel_pcu #(
       .reg_ack          (reg_ack),
       .reg_rdata        (reg_rdata),
       .clk              (core_clk),
-      .rst              (rst),
+      .rst              (register_rst[0]),
       .access_valid     (access_valid),
       .access_write     (access_write),
       .access_address   (access_address),

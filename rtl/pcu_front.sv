@@ -5,7 +5,7 @@ module pcu_front #(
     parameter int FRUSTUM_LATENCY = 3       // pcu_frustum_test pipeline
 ) (
     input  logic          clk,
-    input  logic          rst,
+    input  logic          rst_sync,        // synchronized reset, before its copies
     input  logic          scan_en,
     input  logic          hdr_valid,
     output logic          hdr_ready,
@@ -52,6 +52,21 @@ module pcu_front #(
   // on edge 0 completes in cycle 2 and must enter the frustum test by cycle
   // 9 - FRUSTUM_LATENCY.
   localparam int BUDGET = 7 - FRUSTUM_LATENCY;
+
+  // RESETS
+
+  // One copy for each unit: header input, point input, slot allocation, the
+  // four bound lanes, accumulator, cone test, patch table, completion queue
+  // and verdict, in that order.
+  logic [11:0] unit_rst;
+
+  pcu_reset_copies #(
+      .COPIES(12)
+  ) reset_copies (
+      .clk     (clk),
+      .rst_sync(rst_sync),
+      .rst     (unit_rst)
+  );
 
   // THROTTLE
 
@@ -106,7 +121,7 @@ module pcu_front #(
 
   pcu_header_in header_in (
       .clk       (clk),
-      .rst       (rst),
+      .rst       (unit_rst[0]),
       .scan_en   (scan_en),
       .hdr_valid (hdr_valid),
       .hdr_ready (hdr_ready),
@@ -136,7 +151,7 @@ module pcu_front #(
 
   pcu_point_in point_in (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (unit_rst[1]),
       .scan_en      (scan_en),
       .pt_valid     (pt_valid),
       .pt_ready     (pt_ready),
@@ -167,7 +182,7 @@ module pcu_front #(
       .SLOTS(SLOTS)
   ) slot_alloc (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (unit_rst[2]),
       .start_request (start_request),
       .start_younger (lane_younger),
       .start_grant   (start_grant),
@@ -205,7 +220,7 @@ module pcu_front #(
         .SLOTS(SLOTS)
     ) bound_lane (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (unit_rst[3+lane]),
         .scan_en        (scan_en),
         .in_valid       (lane_valid[lane]),
         .in_data        (lane_data[128*lane +: 128]),
@@ -253,7 +268,7 @@ module pcu_front #(
       .SLOTS(SLOTS)
   ) accumulator (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (unit_rst[7]),
       .scan_en        (scan_en),
       .take           (lane_take),
       .take_select    (read_select_lane),
@@ -282,7 +297,7 @@ module pcu_front #(
       .LATENCY (CONE_LATENCY)
   ) cone_test (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (unit_rst[8]),
       .scan_en      (scan_en),
       .in_valid     (header_grant),
       .in_tag       (header_slot),
@@ -321,7 +336,7 @@ module pcu_front #(
       .SLOTS(SLOTS)
   ) patch_table (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (unit_rst[9]),
       .header_valid     (header_grant),
       .header_slot      (header_slot),
       .header_patch     (header_patch),
@@ -365,7 +380,7 @@ module pcu_front #(
       .LATE (LATE)
   ) completion_queue (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (unit_rst[10]),
       .event_valid  (event_valid),
       .event_slot   (event_slot),
       .done_valid   (done_valid),
@@ -388,7 +403,7 @@ module pcu_front #(
       .FRUSTUM_LATENCY(FRUSTUM_LATENCY)
   ) verdict (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (unit_rst[11]),
       .scan_en          (scan_en),
       .enables          (enables),
       .issue_valid      (issue_valid),

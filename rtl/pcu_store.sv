@@ -1,7 +1,7 @@
 // Point and header banks, reissue of survivors and the survivor port.
 module pcu_store (
     input  logic          clk,
-    input  logic          rst,
+    input  logic          rst_sync,        // synchronized reset, before its copies
     input  logic          scan_en,
     input  logic          hw_valid,
     input  logic [5:0]    hw_entry,
@@ -26,6 +26,20 @@ module pcu_store (
     output logic          srv_last
 );
 
+  // RESETS
+
+  // One copy each for the reissue unit, the point banks, the two header
+  // queues and the output queue.
+  logic [4:0] unit_rst;
+
+  pcu_reset_copies #(
+      .COPIES(5)
+  ) reset_copies (
+      .clk     (clk),
+      .rst_sync(rst_sync),
+      .rst     (unit_rst)
+  );
+
   // REISSUE
 
   logic [5:0] next_entry;
@@ -45,7 +59,7 @@ module pcu_store (
 
   pcu_reissue reissue (
       .clk                (clk),
-      .rst                (rst),
+      .rst                (unit_rst[0]),
       .vd_valid           (vd_valid),
       .vd_entry           (vd_entry),
       .vd_survive         (vd_survive),
@@ -78,7 +92,7 @@ module pcu_store (
 
   pcu_point_store point_store (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (unit_rst[1]),
       .scan_en     (scan_en),
       .pw_valid    (pw_valid),
       .pw_entry    (pw_entry),
@@ -117,7 +131,7 @@ module pcu_store (
       .WIDTH(256)
   ) header_queue (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (unit_rst[2]),
       .scan_en     (scan_en),
       .in_valid    (hw_valid),
       .in_entry    (hw_entry),
@@ -150,7 +164,7 @@ module pcu_store (
       .TAKE_WHILE_FULL(1'b1)
   ) info_queue (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (unit_rst[3]),
       .scan_en     (scan_en),
       .in_valid    (info_push),
       .in_entry    (vd_entry),
@@ -237,7 +251,7 @@ module pcu_store (
 
   pcu_output_queue output_queue (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (unit_rst[4]),
       .scan_en       (scan_en),
       .arrival_valid (data_valid),
       .arrival_data  (beat),
@@ -254,7 +268,7 @@ module pcu_store (
   // CHECKS
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!unit_rst[3]) begin
       info_room: assert (!info_push || info_ready);
     end
   end
