@@ -32,7 +32,8 @@ module pcu_header_in (
   logic         accept;
   logic         tail;                  // entry for the next accepted header
   logic         take_pointer;          // entry for the next header stage
-  logic [3:0]   take_copy;             // the same, one per quarter of the data select
+  logic [15:0]  take_copy;             // the same, one per word of the data select
+  logic [2:0]   eye_take_copy;         // the same, one per eye coordinate
   logic         write_pointer;         // entry for the next bank 0 write
 
   // Entries are filled, taken and written in turn, so each side keeps its
@@ -78,16 +79,18 @@ module pcu_header_in (
 
   assign head_valid = valid[take_pointer] && !taken[take_pointer];
 
-  // The data select has over 500 loads, so each quarter of it has its own
-  // copy of the take pointer. The copies toggle on their own, which keeps
-  // synthesis from merging them.
+  // The header and eye selects start the cone test's first stage, so every
+  // 32-bit word of them has its own copy of the take pointer. A shared
+  // pointer put a buffer tree of about 350 ps in front of the subtractors.
+  // The copies toggle on their own, which keeps synthesis from merging them.
   always_comb begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      head_data[128*quarter +: 128] = data[take_copy[quarter]][128*quarter +: 128];
+    for (int word = 0; word < 16; word++) begin
+      head_data[32*word +: 32] = data[take_copy[word]][32*word +: 32];
+    end
+    for (int coordinate = 0; coordinate < 3; coordinate++) begin
+      head_eye[32*coordinate +: 32] = held_eye[eye_take_copy[coordinate]][32*coordinate +: 32];
     end
   end
-
-  assign head_eye = held_eye[take_pointer];
   assign head_age = age[take_pointer];
 
   assign hw_valid = valid[write_pointer] && !written[write_pointer]
@@ -124,6 +127,7 @@ module pcu_header_in (
       tail <= 1'b0;
       take_pointer <= 1'b0;
       take_copy <= '0;
+      eye_take_copy <= '0;
       write_pointer <= 1'b0;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
@@ -136,7 +140,8 @@ module pcu_header_in (
       end
       tail <= tail ^ accept;
       take_pointer <= take_pointer ^ head_take;
-      take_copy <= take_copy ^ {4{head_take}};
+      take_copy <= take_copy ^ {16{head_take}};
+      eye_take_copy <= eye_take_copy ^ {3{head_take}};
       write_pointer <= write_pointer ^ (hw_valid && hw_ready);
     end
   end
