@@ -95,7 +95,6 @@ module pcu_point_in (
   logic [1:0] used_next;
 
   always_comb begin
-    used_next = '0;
     for (int lane = 0; lane < 4; lane++) begin
       logic arriving;
       arriving = accept && pt_lane_valid[lane];
@@ -113,22 +112,60 @@ module pcu_point_in (
         second_valid_next[lane] = 1'b0;
       end
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      if (first_valid_next[lane]) begin
-        used_next[first_entry_next[lane]] = 1'b1;
-      end
-      if (second_valid_next[lane]) begin
-        used_next[!first_entry_next[lane]] = 1'b1;
-      end
-    end
     newest_next = accept ? tail : newest;
+  end
+
+  // LANE FLAGS
+
+  // The port inputs come late, so the flags are worked out for each case of
+  // the beat from registered state alone, and pt_valid and pt_lane_valid
+  // only pick the case. An arriving point always lands in the tail entry.
+  logic [3:0] lane_kept;
+  logic [1:0] used_idle;
+  logic [1:0] used_beat;
+  logic [3:0] younger_idle;
+  logic [3:0] younger_beat;
+  logic [3:0] second_idle;
+  logic [3:0] second_beat;
+  logic [3:0] start_hold_idle;
+  logic [3:0] start_hold_beat;
+  logic       any_lane;
+
+  assign any_lane = |pt_lane_valid;
+
+  always_comb begin
+    used_idle = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      younger_next[lane] = (&used_next) && first_entry_next[lane] == newest_next;
+      lane_kept[lane] = first_valid[lane] && !take[lane];
+      if (lane_kept[lane] || second_valid[lane]) begin
+        used_idle[first_entry_next[lane]] = 1'b1;
+      end
+      if (lane_kept[lane] && second_valid[lane]) begin
+        used_idle[!first_entry_next[lane]] = 1'b1;
+      end
     end
-    start_hold_next[0] = 1'b0;
-    start_hold_next[1] = younger_next[1] && second_valid_next[0];
-    start_hold_next[2] = younger_next[2] && (|second_valid_next[1:0]);
-    start_hold_next[3] = younger_next[3] && (|second_valid_next[2:0]);
+    used_beat = used_idle;
+    used_beat[tail] = 1'b1;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      younger_idle[lane] = (&used_idle) && first_entry_next[lane] == newest;
+      younger_beat[lane] = (any_lane ? (&used_beat) : (&used_idle)) && first_entry_next[lane] == tail;
+      second_idle[lane] = lane_kept[lane] && second_valid[lane];
+      second_beat[lane] = lane_kept[lane] && (second_valid[lane] || pt_lane_valid[lane]);
+    end
+
+    start_hold_idle[0] = 1'b0;
+    start_hold_idle[1] = younger_idle[1] && second_idle[0];
+    start_hold_idle[2] = younger_idle[2] && (|second_idle[1:0]);
+    start_hold_idle[3] = younger_idle[3] && (|second_idle[2:0]);
+    start_hold_beat[0] = 1'b0;
+    start_hold_beat[1] = younger_beat[1] && second_beat[0];
+    start_hold_beat[2] = younger_beat[2] && (|second_beat[1:0]);
+    start_hold_beat[3] = younger_beat[3] && (|second_beat[2:0]);
+
+    younger_next = accept ? younger_beat : younger_idle;
+    start_hold_next = accept ? start_hold_beat : start_hold_idle;
+    used_next = (accept && any_lane) ? used_beat : used_idle;
   end
 
   // Without the beat of this edge, which the ready cannot wait for.
