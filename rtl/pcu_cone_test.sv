@@ -302,8 +302,12 @@ module pcu_cone_test #(
   );
 
   // STAGE 2 REGISTERS
+  // The overflow flags are kept apart and joined in stage 3, because the OR
+  // behind the normalize step was the longest path of this stage.
   logic [TAG_BITS-1:0] s2_tag;
   logic                s2_bad;
+  logic [2:0]          s2_difference_infinite;
+  logic                s2_q_infinite;
   logic                s2_zero_cull;
   logic [31:0]         s2_disp;
   logic                s2_disp_nan;
@@ -322,7 +326,9 @@ module pcu_cone_test #(
 
   always_ff @(posedge stage_clk[2]) begin
     s2_tag <= s1_tag;
-    s2_bad <= s1_bad | (|difference_infinite) | q_infinite;
+    s2_bad <= s1_bad;
+    s2_difference_infinite <= difference_infinite;
+    s2_q_infinite <= q_infinite;
     s2_zero_cull <= s1_zero_cull;
     s2_disp <= s1_disp;
     s2_disp_nan <= s1_disp_nan;
@@ -410,7 +416,7 @@ module pcu_cone_test #(
 
   always_ff @(posedge stage_clk[3]) begin
     s3_tag <= s2_tag;
-    s3_bad <= s2_bad | (q_carry & (s2_q_exponent == 8'd254));
+    s3_bad <= s2_bad | (|s2_difference_infinite) | s2_q_infinite | (q_carry & (s2_q_exponent == 8'd254));
     s3_zero_cull <= s2_zero_cull;
     s3_disp <= s2_disp;
     s3_disp_nan <= s2_disp_nan;
