@@ -249,6 +249,15 @@ and the pipeline stages of the cone and frustum units. Every gate's enable inclu
 domain's reset, because a synchronous reset acts only on an edge that reaches the flop.
 Without it, gated valid flags and pointers would keep their values through a reset.
 
+After the clock tree a gate's clock pin arrives about 150 to 200 ps ahead of its flops, and
+the flow splits a large gate into copies of at most 32 flops that all share the enable. We
+therefore load an enable into a register of its own one cycle ahead wherever the next value is
+known, with the reset term taken from the synchronized reset that the unit's copy will hold
+after the edge. This covers the header and point skid entries and the later stages of the
+cone test, the frustum test and the verdict. The remaining gates (slot registers, lane
+registers, write queues, output queue and the first stage of each pipeline) decide their
+enable in the same cycle and use the unit's own reset copy.
+
 Full scan:
 
 - Flops are swapped to SDFH by an odb script after the floorplan, because ``scan_replace``

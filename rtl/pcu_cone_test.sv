@@ -5,6 +5,7 @@ module pcu_cone_test #(
 ) (
     input  logic                clk,
     input  logic                rst,
+    input  logic                rst_next,   // reset after this edge
     input  logic                scan_en,
     input  logic                in_valid,
     input  logic [TAG_BITS-1:0] in_tag,
@@ -38,10 +39,28 @@ module pcu_cone_test #(
     end
   end
 
+  // From stage 2 on, each gate enable is a register of its own, loaded a
+  // cycle ahead of the valid that it follows. The gate's clock pin comes
+  // well before its flops', so the enable cannot wait on the reset tree or
+  // on a valid's fan-out.
+  logic [STAGES:2] stage_enable;
+
+  always_ff @(posedge clk) begin
+    stage_enable <= {(STAGES-1){rst_next}} | ({(STAGES-1){!rst}} & valid[STAGES-2:0]);
+  end
+
   for (genvar s = 1; s <= STAGES; s++) begin : g_gate
+    logic enable;
+
+    if (s == 1) begin : g_first
+      assign enable = valid[0] | rst;
+    end else begin : g_next
+      assign enable = stage_enable[s];
+    end
+
     pcu_clock_gate gate (
         .clk        (clk),
-        .enable     (valid[s-1] | rst),
+        .enable     (enable),
         .test_enable(scan_en),
         .gated_clk  (stage_clk[s])
     );

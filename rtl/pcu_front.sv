@@ -122,6 +122,7 @@ module pcu_front #(
   pcu_header_in header_in (
       .clk       (clk),
       .rst       (unit_rst[0]),
+      .rst_next  (rst_sync),
       .scan_en   (scan_en),
       .hdr_valid (hdr_valid),
       .hdr_ready (hdr_ready),
@@ -152,6 +153,7 @@ module pcu_front #(
   pcu_point_in point_in (
       .clk          (clk),
       .rst          (unit_rst[1]),
+      .rst_next     (rst_sync),
       .scan_en      (scan_en),
       .pt_valid     (pt_valid),
       .pt_ready     (pt_ready),
@@ -298,6 +300,7 @@ module pcu_front #(
   ) cone_test (
       .clk          (clk),
       .rst          (unit_rst[8]),
+      .rst_next     (rst_sync),
       .scan_en      (scan_en),
       .in_valid     (header_grant),
       .in_tag       (header_slot),
@@ -404,6 +407,7 @@ module pcu_front #(
   ) verdict (
       .clk              (clk),
       .rst              (unit_rst[11]),
+      .rst_next         (rst_sync),
       .scan_en          (scan_en),
       .enables          (enables),
       .issue_valid      (issue_valid),

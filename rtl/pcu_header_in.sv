@@ -2,6 +2,7 @@
 module pcu_header_in (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_next,         // reset after this edge
     input  logic         scan_en,
     input  logic         hdr_valid,
     output logic         hdr_ready,
@@ -46,12 +47,29 @@ module pcu_header_in (
   // every ready cycle and becomes valid only when a header came. It takes
   // the eye that the accepting edge leaves, so an eye commit on that edge
   // is already in.
+  logic       ready_next;
+  logic [1:0] load_enable;               // entry is the tail of a ready port, or reset
+
+  // Each entry's gate enable is a register of its own, worked out a cycle
+  // ahead, because the gate's clock pin comes well before its flops' and the
+  // enable fans out to every copy of the gate. hdr_valid only picks which
+  // entry becomes the tail.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (accept) begin
+        load_enable[entry] <= rst_next || (ready_next && tail != 1'(entry));
+      end else begin
+        load_enable[entry] <= rst_next || (ready_next && tail == 1'(entry));
+      end
+    end
+  end
+
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic data_clk;
 
     pcu_clock_gate data_gate (
         .clk        (clk),
-        .enable     ((hdr_ready && tail == 1'(entry)) || rst),
+        .enable     (load_enable[entry]),
         .test_enable(scan_en),
         .gated_clk  (data_clk)
     );
@@ -148,34 +166,27 @@ module pcu_header_in (
 
   // ACCEPTED COUNT
 
-  // The count has a clock gate of its own, so hdr_valid reaches only the
-  // gate's enable. As an enable in the data path it was mapped as the carry
-  // into the increment, behind the long wire from the port.
-  logic count_clk;
+  // The count and its successor are both kept, so hdr_valid only selects
+  // between two registers. As an enable it was mapped as the carry into the
+  // increment, behind the long wire from the port.
+  logic [6:0] accepted_plus_one;
 
-  pcu_clock_gate count_gate (
-      .clk        (clk),
-      .enable     (accept || rst),
-      .test_enable(scan_en),
-      .gated_clk  (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       accepted <= '0;
-    end else begin
-      accepted <= accepted + 7'd1;
+      accepted_plus_one <= 7'd1;
+    end else if (accept) begin
+      accepted <= accepted_plus_one;
+      accepted_plus_one <= accepted_plus_one + 7'd1;
     end
   end
 
   // READY
 
+  assign ready_next = !rst && !stop && (held + {1'b0, hdr_ready}) <= 2'd1;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hdr_ready <= 1'b0;
-    end else begin
-      hdr_ready <= !stop && (held + {1'b0, hdr_ready}) <= 2'd1;
-    end
+    hdr_ready <= ready_next;
   end
 
 endmodule

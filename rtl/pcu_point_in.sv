@@ -2,6 +2,7 @@
 module pcu_point_in (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_next,         // reset after this edge
     input  logic         scan_en,
     input  logic         pt_valid,
     output logic         pt_ready,
@@ -37,6 +38,12 @@ module pcu_point_in (
   assign write[0] = accept && !tail;
   assign write[1] = accept && tail;
 
+  // A ready port always has the tail entry free, so the tail is loaded on
+  // every ready cycle. Each entry's gate enable is a register of its own,
+  // worked out a cycle ahead, because the gate's clock pin comes well before
+  // its flops' and the enable fans out to every copy of the gate.
+  logic [1:0] load_enable;
+
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic         gated_clk;
     logic [511:0] data_q;
@@ -45,7 +52,7 @@ module pcu_point_in (
 
     pcu_clock_gate gate (
         .clk        (clk),
-        .enable     (write[entry] || rst),
+        .enable     (load_enable[entry]),
         .test_enable(scan_en),
         .gated_clk  (gated_clk)
     );
@@ -220,11 +227,23 @@ module pcu_point_in (
 
   // A beat is assumed to arrive whenever the ready is high, because the
   // ready is decided before the valid of this cycle has reached a flop.
+  logic ready_next;
+
+  assign ready_next = !rst && !stop && (pt_ready ? none_kept : !(&kept));
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pt_ready <= 1'b0;
-    end else begin
-      pt_ready <= !stop && (pt_ready ? none_kept : !(&kept));
+    pt_ready <= ready_next;
+  end
+
+  // The next tail is the entry that stays free, so the ports only pick
+  // between the two cases of the beat.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (accept && any_lane) begin
+        load_enable[entry] <= rst_next || (ready_next && used_beat[0] == 1'(entry));
+      end else begin
+        load_enable[entry] <= rst_next || (ready_next && used_idle[0] == 1'(entry));
+      end
     end
   end
 

@@ -6,6 +6,7 @@ module pcu_verdict #(
 ) (
     input  logic                clk,
     input  logic                rst,
+    input  logic                rst_next,    // reset after this edge
     input  logic                scan_en,
     input  logic [2:0]          enables,
     input  logic                issue_valid,
@@ -65,6 +66,7 @@ module pcu_verdict #(
   ) frustum (
       .clk      (clk),
       .rst      (rst),
+      .rst_next (rst_next),
       .scan_en  (scan_en),
       .in_valid (issue_valid),
       .in_tag   (issue_slot),
@@ -78,8 +80,14 @@ module pcu_verdict #(
   // The bound travels beside the frustum pipeline for the info word.
   logic [128:0] carried;
 
+  // frustum_valid follows the issue by FRUSTUM_LATENCY cycles, as the last
+  // carry stage does, so the verdict gate takes its enable from the stage
+  // before, registered.
+  logic verdict_enable;
+
   if (FRUSTUM_LATENCY == 0) begin : g_direct
     assign carried = {read_non_finite, bound};
+    assign verdict_enable = frustum_valid || rst;
   end else begin : g_carry
     logic [128:0]               stage [FRUSTUM_LATENCY];
     logic [FRUSTUM_LATENCY-1:0] stage_valid;
@@ -98,17 +106,32 @@ module pcu_verdict #(
       logic [128:0] stage_d;
       logic [128:0] stage_q;
 
+      // Later stages take their gate enable from a register loaded a cycle
+      // ahead, as the frustum stages do.
       if (index == 0) begin : g_first
-        assign stage_enable = issue_valid;
+        assign stage_enable = issue_valid || rst;
         assign stage_d = {read_non_finite, bound};
       end else begin : g_next
-        assign stage_enable = stage_valid[index-1];
+        logic enable_q;
+        logic ahead;
+
+        if (index == 1) begin : g_second
+          assign ahead = issue_valid;
+        end else begin : g_later
+          assign ahead = stage_valid[index-2];
+        end
+
+        always_ff @(posedge clk) begin
+          enable_q <= rst_next || (!rst && ahead);
+        end
+
+        assign stage_enable = enable_q;
         assign stage_d = stage[index-1];
       end
 
       pcu_clock_gate gate (
           .clk        (clk),
-          .enable     (stage_enable || rst),
+          .enable     (stage_enable),
           .test_enable(scan_en),
           .gated_clk  (stage_clk)
       );
@@ -121,6 +144,21 @@ module pcu_verdict #(
     end
 
     assign carried = stage[FRUSTUM_LATENCY-1];
+
+    logic verdict_ahead;
+    logic verdict_enable_q;
+
+    if (FRUSTUM_LATENCY == 1) begin : g_short
+      assign verdict_ahead = issue_valid;
+    end else begin : g_long
+      assign verdict_ahead = stage_valid[FRUSTUM_LATENCY-2];
+    end
+
+    always_ff @(posedge clk) begin
+      verdict_enable_q <= rst_next || (!rst && verdict_ahead);
+    end
+
+    assign verdict_enable = verdict_enable_q;
   end
 
   // COMBINE
@@ -155,7 +193,7 @@ module pcu_verdict #(
 
   pcu_clock_gate verdict_gate (
       .clk        (clk),
-      .enable     (frustum_valid || rst),
+      .enable     (verdict_enable),
       .test_enable(scan_en),
       .gated_clk  (verdict_clk)
   );
