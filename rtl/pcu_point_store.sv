@@ -59,14 +59,19 @@ module pcu_point_store (
 
   // Survivor reads take their banks first. The lane checked first moves on
   // every cycle, so a lane waits at most three cycles behind other lanes.
-  logic [1:0] priority_lane;
+  // Each bank counts the lane in a register of its own, because one shared
+  // count ahead of every bank's grant and write data select had too many
+  // loads to reach the SRAM pins in time.
+  logic [1:0] priority_lane [8];
   logic [3:0] grant [8];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      priority_lane <= '0;
-    end else begin
-      priority_lane <= priority_lane + 2'd1;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (rst) begin
+        priority_lane[bank] <= '0;
+      end else begin
+        priority_lane[bank] <= priority_lane[bank] + 2'd1;
+      end
     end
   end
 
@@ -77,7 +82,7 @@ module pcu_point_store (
       grant[bank] = '0;
       taken = read_mask[bank];
       for (int step = 0; step < 4; step++) begin
-        lane = priority_lane + 2'(step);
+        lane = priority_lane[bank] + 2'(step);
         if (!taken && head_valid[lane] && head_bank[lane] == 3'(bank)) begin
           grant[bank][lane] = 1'b1;
           taken = 1'b1;
