@@ -37,7 +37,7 @@ module cascavel_pcu #(
 
   logic       core_rst_sync;
   logic       cfg_rst_sync;
-  logic [1:0] register_rst;              // registers, bridge
+  logic       register_rst;              // registers and bridge
   logic       cfg_rst;
 
   pcu_reset_sync core_reset_sync (
@@ -58,7 +58,7 @@ module cascavel_pcu #(
   // the same edge. A unit must not register its copy again, because the
   // readies and srv_valid have only one spare cycle against the reset timing.
   pcu_reset_copies #(
-      .COPIES(2)
+      .COPIES(1)
   ) register_reset (
       .clk     (core_clk),
       .rst_sync(core_rst_sync),
@@ -182,7 +182,7 @@ module cascavel_pcu #(
 
   pcu_registers registers (
       .clk              (core_clk),
-      .rst              (register_rst[0]),
+      .rst              (register_rst),
       .access_valid     (access_valid),
       .access_write     (access_write),
       .access_address   (access_address),
@@ -209,7 +209,7 @@ module cascavel_pcu #(
       .reg_ack          (reg_ack),
       .reg_rdata        (reg_rdata),
       .clk              (core_clk),
-      .rst              (register_rst[0]),
+      .rst              (register_rst),
       .access_valid     (access_valid),
       .access_write     (access_write),
       .access_address   (access_address),
