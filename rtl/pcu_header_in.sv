@@ -56,8 +56,8 @@ module pcu_header_in (
   // entry becomes the tail.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
-      if (accept) begin
-        load_enable[entry] <= rst_next || (ready_next && tail != 1'(entry));
+      if (hdr_valid) begin
+        load_enable[entry] <= rst_next || (ready_next && (tail ^ hdr_ready) == 1'(entry));
       end else begin
         load_enable[entry] <= rst_next || (ready_next && tail == 1'(entry));
       end
@@ -132,17 +132,38 @@ module pcu_header_in (
 
   assign held = {1'b0, valid[0] && !release_now[0]} + {1'b0, valid[1] && !release_now[1]};
 
+  // hdr_valid comes late and far from the port, so it only selects between
+  // the next valid flags and tail worked out for either case.
+  logic [1:0] valid_with_header;
+  logic [1:0] valid_without_header;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      valid_without_header[entry] = !rst && valid[entry] && !release_now[entry];
+      valid_with_header[entry] = valid_without_header[entry] || (!rst && hdr_ready && tail == 1'(entry));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hdr_valid) begin
+      valid[0] <= valid_with_header[0];
+      valid[1] <= valid_with_header[1];
+      tail <= !rst && (tail ^ hdr_ready);
+    end else begin
+      valid[0] <= valid_without_header[0];
+      valid[1] <= valid_without_header[1];
+      tail <= !rst && tail;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid[0] <= 1'b0;
-      valid[1] <= 1'b0;
       taken[0] <= 1'b0;
       taken[1] <= 1'b0;
       written[0] <= 1'b0;
       written[1] <= 1'b0;
       age[0] <= '0;
       age[1] <= '0;
-      tail <= 1'b0;
       take_pointer <= 1'b0;
       take_copy <= '0;
       eye_take_copy <= '0;
@@ -151,12 +172,10 @@ module pcu_header_in (
       for (int entry = 0; entry < 2; entry++) begin
         logic stays;
         stays = valid[entry] && !release_now[entry];
-        valid[entry] <= stays || (accept && tail == 1'(entry));
         taken[entry] <= stays && (taken[entry] || take_now[entry]);
         written[entry] <= stays && (written[entry] || write_now[entry]);
         age[entry] <= !valid[entry] ? 4'd0 : (age[entry] == 4'd15 ? 4'd15 : age[entry] + 4'd1);
       end
-      tail <= tail ^ accept;
       take_pointer <= take_pointer ^ head_take;
       take_copy <= take_copy ^ {16{head_take}};
       eye_take_copy <= eye_take_copy ^ {3{head_take}};
@@ -166,20 +185,30 @@ module pcu_header_in (
 
   // ACCEPTED COUNT
 
-  // The count and its successor are both kept, so hdr_valid only selects
-  // between two registers. As an enable it was mapped as the carry into the
-  // increment, behind the long wire from the port.
-  logic [6:0] accepted_plus_one;
+  // The acceptance is registered first and the count follows a cycle
+  // later, with the count and its successor both kept. The output selects
+  // between them with the registered acceptance, so it is unchanged. With
+  // hdr_valid as the count's enable, synthesis folded it into the carry of
+  // the increment, behind the long wire from the port.
+  logic       accept_q;
+  logic [6:0] count;
+  logic [6:0] count_plus_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accepted <= '0;
-      accepted_plus_one <= 7'd1;
-    end else if (accept) begin
-      accepted <= accepted_plus_one;
-      accepted_plus_one <= accepted_plus_one + 7'd1;
+      accept_q <= 1'b0;
+      count <= '0;
+      count_plus_one <= 7'd1;
+    end else begin
+      accept_q <= accept;
+      if (accept_q) begin
+        count <= count_plus_one;
+        count_plus_one <= count_plus_one + 7'd1;
+      end
     end
   end
+
+  assign accepted = accept_q ? count_plus_one : count;
 
   // READY
 
