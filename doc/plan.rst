@@ -230,10 +230,12 @@ the second synchronizer stage hands the request to the core, and the acknowledge
 5 ns period to spare.
 
 Each reset pin is asynchronous and goes through a two-stage synchronizer (``pcu_reset_sync``)
-in its own domain, followed by one registered copy that fans out to the units' synchronous
-resets. The units therefore see a reset three to four edges after the pin falls. Every control
-flop clears on the first edge it sees, so the core pipelines need far less than the minimum
-length. The longest need is the register bridge after ``cfg_rst_n``. It must stay in reset while its
+in its own domain. Each unit of the core domain then takes its own registered copy of the
+synchronized reset (``pcu_reset_copies``), and all copies are loaded on the same edge. A single
+copy would drive about 17,000 loads across the whole block. The copies carry a keep attribute,
+because synthesis would otherwise merge them back into one register. The units therefore see a
+reset three to four edges after the pin falls. Every control flop clears on the first edge
+it sees, so the core pipelines need far less than the minimum length. The longest need is the register bridge after ``cfg_rst_n``. It must stay in reset while its
 request falls in the core (under one ``cfg_clk`` cycle) and the acknowledge comes back through
 two ``cfg_clk`` stages, and up to one more cycle is lost in sampling the pin, about four
 ``cfg_clk`` cycles in all.
@@ -258,9 +260,15 @@ leaf does not work here, because the flops beside the SRAMs are all gated and th
 ungated leaf is far away. After the tree the SDC is sourced again, so that the port budgets
 count from the mean clock arrival.
 
-A clock gate sees the clock about 150 to 200 ps before its flops, so a gate enable has that much
-less of the cycle than a flop input, and it reaches every copy of its gate. Gate enables must
-therefore come straight from a flop.
+
+A gate's clock pin sees the clock about 150 to 200 ps ahead of its flops, and every copy of a
+gate shares its enable. We
+therefore load an enable into a register of its own one cycle ahead wherever the next value is
+known, with the reset term taken from the synchronized reset that the unit's copy will hold
+after the edge. This covers the header and point skid entries and the later stages of the
+cone test, the frustum test and the verdict. The remaining gates (slot registers, lane
+registers, write queues, output queue and the first stage of each pipeline) decide their
+enable in the same cycle and use the unit's own reset copy.
 
 Full scan:
 

@@ -5,6 +5,7 @@ module pcu_cone_test #(
 ) (
     input  logic                clk,
     input  logic                rst,
+    input  logic                rst_next,   // reset after this edge
     input  logic                scan_en,
     input  logic                in_valid,
     input  logic [TAG_BITS-1:0] in_tag,
@@ -38,10 +39,28 @@ module pcu_cone_test #(
     end
   end
 
+  // From stage 2 on, each gate enable is a register of its own, loaded a
+  // cycle ahead of the valid that it follows. The gate's clock pin comes
+  // well before its flops', so the enable cannot wait on the reset tree or
+  // on a valid's fan-out.
+  logic [STAGES:2] stage_enable;
+
+  always_ff @(posedge clk) begin
+    stage_enable <= {(STAGES-1){rst_next}} | ({(STAGES-1){!rst}} & valid[STAGES-2:0]);
+  end
+
   for (genvar s = 1; s <= STAGES; s++) begin : g_gate
+    logic enable;
+
+    if (s == 1) begin : g_first
+      assign enable = valid[0] | rst;
+    end else begin : g_next
+      assign enable = stage_enable[s];
+    end
+
     pcu_clock_gate gate (
         .clk        (clk),
-        .enable     (valid[s-1] | rst),
+        .enable     (enable),
         .test_enable(scan_en),
         .gated_clk  (stage_clk[s])
     );
@@ -302,8 +321,12 @@ module pcu_cone_test #(
   );
 
   // STAGE 2 REGISTERS
+  // The overflow flags are kept apart and joined in stage 3, because the OR
+  // behind the normalize step was the longest path of this stage.
   logic [TAG_BITS-1:0] s2_tag;
   logic                s2_bad;
+  logic [2:0]          s2_difference_infinite;
+  logic                s2_q_infinite;
   logic                s2_zero_cull;
   logic [31:0]         s2_disp;
   logic                s2_disp_nan;
@@ -322,7 +345,9 @@ module pcu_cone_test #(
 
   always_ff @(posedge stage_clk[2]) begin
     s2_tag <= s1_tag;
-    s2_bad <= s1_bad | (|difference_infinite) | q_infinite;
+    s2_bad <= s1_bad;
+    s2_difference_infinite <= difference_infinite;
+    s2_q_infinite <= q_infinite;
     s2_zero_cull <= s1_zero_cull;
     s2_disp <= s1_disp;
     s2_disp_nan <= s1_disp_nan;
@@ -410,7 +435,7 @@ module pcu_cone_test #(
 
   always_ff @(posedge stage_clk[3]) begin
     s3_tag <= s2_tag;
-    s3_bad <= s2_bad | (q_carry & (s2_q_exponent == 8'd254));
+    s3_bad <= s2_bad | (|s2_difference_infinite) | s2_q_infinite | (q_carry & (s2_q_exponent == 8'd254));
     s3_zero_cull <= s2_zero_cull;
     s3_disp <= s2_disp;
     s3_disp_nan <= s2_disp_nan;

@@ -2,6 +2,7 @@
 module pcu_header_in (
     input  logic         clk,
     input  logic         rst,
+    input  logic         rst_next,         // reset after this edge
     input  logic         scan_en,
     input  logic         hdr_valid,
     output logic         hdr_ready,
@@ -32,7 +33,8 @@ module pcu_header_in (
   logic         accept;
   logic         tail;                  // entry for the next accepted header
   logic         take_pointer;          // entry for the next header stage
-  logic [3:0]   take_copy;             // the same, one per quarter of the data select
+  logic [15:0]  take_copy;             // the same, one per word of the data select
+  logic [2:0]   eye_take_copy;         // the same, one per eye coordinate
   logic         write_pointer;         // entry for the next bank 0 write
 
   // Entries are filled, taken and written in turn, so each side keeps its
@@ -45,12 +47,29 @@ module pcu_header_in (
   // every ready cycle and becomes valid only when a header came. It takes
   // the eye that the accepting edge leaves, so an eye commit on that edge
   // is already in.
+  logic       ready_next;
+  logic [1:0] load_enable;               // entry is the tail of a ready port, or reset
+
+  // Each entry's gate enable is a register of its own, worked out a cycle
+  // ahead, because the gate's clock pin comes well before its flops' and the
+  // enable fans out to every copy of the gate. hdr_valid only picks which
+  // entry becomes the tail.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (hdr_valid) begin
+        load_enable[entry] <= rst_next || (ready_next && (tail ^ hdr_ready) == 1'(entry));
+      end else begin
+        load_enable[entry] <= rst_next || (ready_next && tail == 1'(entry));
+      end
+    end
+  end
+
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     logic data_clk;
 
     pcu_clock_gate data_gate (
         .clk        (clk),
-        .enable     ((hdr_ready && tail == 1'(entry)) || rst),
+        .enable     (load_enable[entry]),
         .test_enable(scan_en),
         .gated_clk  (data_clk)
     );
@@ -78,16 +97,18 @@ module pcu_header_in (
 
   assign head_valid = valid[take_pointer] && !taken[take_pointer];
 
-  // The data select has over 500 loads, so each quarter of it has its own
-  // copy of the take pointer. The copies toggle on their own, which keeps
-  // synthesis from merging them.
+  // The header and eye selects start the cone test's first stage, so every
+  // 32-bit word of them has its own copy of the take pointer. A shared
+  // pointer put a buffer tree of about 350 ps in front of the subtractors.
+  // The copies toggle on their own, which keeps synthesis from merging them.
   always_comb begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      head_data[128*quarter +: 128] = data[take_copy[quarter]][128*quarter +: 128];
+    for (int word = 0; word < 16; word++) begin
+      head_data[32*word +: 32] = data[take_copy[word]][32*word +: 32];
+    end
+    for (int coordinate = 0; coordinate < 3; coordinate++) begin
+      head_eye[32*coordinate +: 32] = held_eye[eye_take_copy[coordinate]][32*coordinate +: 32];
     end
   end
-
-  assign head_eye = held_eye[take_pointer];
   assign head_age = age[take_pointer];
 
   assign hw_valid = valid[write_pointer] && !written[write_pointer]
@@ -111,66 +132,90 @@ module pcu_header_in (
 
   assign held = {1'b0, valid[0] && !release_now[0]} + {1'b0, valid[1] && !release_now[1]};
 
+  // hdr_valid comes late and far from the port, so it only selects between
+  // the next valid flags and tail worked out for either case.
+  logic [1:0] valid_with_header;
+  logic [1:0] valid_without_header;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      valid_without_header[entry] = !rst && valid[entry] && !release_now[entry];
+      valid_with_header[entry] = valid_without_header[entry] || (!rst && hdr_ready && tail == 1'(entry));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hdr_valid) begin
+      valid[0] <= valid_with_header[0];
+      valid[1] <= valid_with_header[1];
+      tail <= !rst && (tail ^ hdr_ready);
+    end else begin
+      valid[0] <= valid_without_header[0];
+      valid[1] <= valid_without_header[1];
+      tail <= !rst && tail;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid[0] <= 1'b0;
-      valid[1] <= 1'b0;
       taken[0] <= 1'b0;
       taken[1] <= 1'b0;
       written[0] <= 1'b0;
       written[1] <= 1'b0;
       age[0] <= '0;
       age[1] <= '0;
-      tail <= 1'b0;
       take_pointer <= 1'b0;
       take_copy <= '0;
+      eye_take_copy <= '0;
       write_pointer <= 1'b0;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
         logic stays;
         stays = valid[entry] && !release_now[entry];
-        valid[entry] <= stays || (accept && tail == 1'(entry));
         taken[entry] <= stays && (taken[entry] || take_now[entry]);
         written[entry] <= stays && (written[entry] || write_now[entry]);
         age[entry] <= !valid[entry] ? 4'd0 : (age[entry] == 4'd15 ? 4'd15 : age[entry] + 4'd1);
       end
-      tail <= tail ^ accept;
       take_pointer <= take_pointer ^ head_take;
-      take_copy <= take_copy ^ {4{head_take}};
+      take_copy <= take_copy ^ {16{head_take}};
+      eye_take_copy <= eye_take_copy ^ {3{head_take}};
       write_pointer <= write_pointer ^ (hw_valid && hw_ready);
     end
   end
 
   // ACCEPTED COUNT
 
-  // The count has a clock gate of its own, so hdr_valid reaches only the
-  // gate's enable. As an enable in the data path it was mapped as the carry
-  // into the increment, behind the long wire from the port.
-  logic count_clk;
-
-  pcu_clock_gate count_gate (
-      .clk        (clk),
-      .enable     (accept || rst),
-      .test_enable(scan_en),
-      .gated_clk  (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
-    if (rst) begin
-      accepted <= '0;
-    end else begin
-      accepted <= accepted + 7'd1;
-    end
-  end
-
-  // READY
+  // The acceptance is registered first and the count follows a cycle
+  // later, with the count and its successor both kept. The output selects
+  // between them with the registered acceptance, so it is unchanged. With
+  // hdr_valid as the count's enable, synthesis folded it into the carry of
+  // the increment, behind the long wire from the port.
+  logic       accept_q;
+  logic [6:0] count;
+  logic [6:0] count_plus_one;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hdr_ready <= 1'b0;
+      accept_q <= 1'b0;
+      count <= '0;
+      count_plus_one <= 7'd1;
     end else begin
-      hdr_ready <= !stop && (held + {1'b0, hdr_ready}) <= 2'd1;
+      accept_q <= accept;
+      if (accept_q) begin
+        count <= count_plus_one;
+        count_plus_one <= count_plus_one + 7'd1;
+      end
     end
+  end
+
+  assign accepted = accept_q ? count_plus_one : count;
+
+  // READY
+
+  assign ready_next = !rst && !stop && (held + {1'b0, hdr_ready}) <= 2'd1;
+
+  always_ff @(posedge clk) begin
+    hdr_ready <= ready_next;
   end
 
 endmodule
