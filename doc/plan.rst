@@ -260,11 +260,9 @@ leaf does not work here, because the flops beside the SRAMs are all gated and th
 ungated leaf is far away. After the tree the SDC is sourced again, so that the port budgets
 count from the mean clock arrival.
 
-
 A gate's clock pin sees the clock about 150 to 200 ps ahead of its flops, and every copy of a
-gate shares its enable. We
-therefore load an enable into a register of its own one cycle ahead wherever the next value is
-known, with the reset term taken from the synchronized reset that the unit's copy will hold
+gate shares its enable. We therefore load an enable into a register of its own one cycle ahead
+wherever the next value is known, with the reset term taken from the synchronized reset that the unit's copy will hold
 after the edge. This covers the header and point skid entries and the later stages of the
 cone test, the frustum test and the verdict. The remaining gates (slot registers, lane
 registers, write queues, output queue and the first stage of each pipeline) decide their
