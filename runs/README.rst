@@ -15,12 +15,14 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `04 <04_column_gaps.rst>`_         global route     -882.4    -2,518       -14.1, ideal   817       none  21,964
 `05 <05_first_full_pass.rst>`_     global route     -1,017.7  -338.7       not read       0         none  22,005
 `06 <06_placement_repair.rst>`_    place, repaired  -6.8      -0.06        +0.1, ideal    592       none  20,952
+`07 <07_final_rtl.rst>`_           clock tree       -2.6      -0.008       0.0, ideal     343       none  20,622
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
 No run has finished detailed routing yet, so there is no DRC count. Runs 03, 04 and 06 were
 routed globally for the congestion estimate only (five rounds). Run 05 was routed globally in
 full, and its timing is read after the clock tree with propagated clocks and no repair; its
-detailed routing ran out of memory.
+detailed routing ran out of memory. Runs 06 and 07 give placement timing after repair at ideal
+clocks; their timing after the clock tree is in the run 07 record.
 
 Checks seen to fail
 -------------------

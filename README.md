@@ -8,16 +8,17 @@ patches to the tessellator in arrival order. Every rounding favours survival. Th
 hardened flat in ASAP7 at 900 MHz, with ten 64x256 SRAMs holding 1,024 control points and 64
 headers, and an L-shaped outline whose northeast notch takes the tessellator's factor buffer.
 
-![Placement of the retimed RTL after timing repair (run 06)](runs/06_placement_repair.png)
+![Placement of the current RTL after timing repair (run 07)](runs/07_final_rtl.png)
 
 ## Status
 
 **Not signed off.** The RTL, testbench, reference model and the flow through placement, clock
 tree and global routing are in. Detailed routing runs out of the machine's 47 GB of memory, so
 there is no routed database, no GDS, and no whole `signoff` run on a final layout yet. Figures
-below come from the sign-off trial and runs in `runs/`: run 05 (commit 48424ac, RTL of 0449afa,
-through global route), run 06 (RTL of 70873b0, placement with repair) and the bench, coverage and
-mutant runs on the testbench of commit 5608963. Every open item is listed in `signoff/pending`.
+below come from the runs in `runs/`: run 05 (commit 48424ac, RTL of 0449afa, through global
+route, with a sign-off trial on its database), run 06 (RTL of 70873b0, placement with repair),
+run 07 (the current RTL of eafd73a, placement with repair and clock tree) and the CI trial at
+commit 9ab1d56 (bench, coverage and mutants on the current RTL). Every open item is listed in `signoff/pending`.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model with
@@ -25,28 +26,28 @@ Closed:
 - Full-size RTL at SLOTS 12: ten SRAMs, four lanes, the cone test at eight stages and the
   frustum test at three. All twelve testbench runs pass, among them the workload with its three
   figures. Coverage is 99.8% of lines and 98.7% of branches, and runs in CI.
-- Placed timing at SS: -6.8 ps after the flow's repair at ideal clocks (run 06), within 5% of
-  the 1111 ps period. The slot update loop has 158.5 ps of slack.
+- Placed timing at SS: -2.6 ps after the flow's repair at ideal clocks (run 07), within 5% of
+  the 1111 ps period. The slot update loop has 163.1 ps of slack.
 - Scan: every flop is a scan flop, stitched by location into eight chains before the clock
   tree. The floorplan check follows every chain from `scan_in` to `scan_out`.
 - In the sign-off trial on the globally routed run 05 database, gate-level simulation,
   equivalence of the final and the synthesized netlist, structure, crossings, size, placement
   and macros pass.
-- The project's own checks: four-state reset simulation in Icarus (passes), SLVT share (10.4%,
-  run 06), floorplan and scan check, scan shift simulation (passed on a stitched placed netlist;
+- The project's own checks: four-state reset simulation in Icarus (passes), SLVT share (12.9%,
+  run 07), floorplan and scan check, scan shift simulation (passed on a stitched placed netlist;
   needs the final netlist for the record).
 
 Open:
 - Detailed routing: the router was killed at 40 GB, 40% into its first round (run 05). Its
   memory follows the amount of wire, not the thread count, so the cell count (about three times
   the plan's 50,000) has to come down, or the wire with it, before the block can be routed here.
-- Timing after the clock tree: setup missed by 1,017.7 ps in run 05 (older RTL, no repair),
-  worst at the clock-gate enables, whose gates see the clock about 150 to 200 ps before their
-  flops, and at the loads of the single reset copy.
+- Timing after the clock tree, before repair: WNS -1,021.8 ps and TNS -93.5 ns in run 07 (from
+  -338.7 ns in run 05). The worst endpoints are clock-gate enables decided in the same cycle by
+  the slot allocation, whose gates see the clock about 150 to 200 ps before their flops.
 - Hold repair after the tree did not converge (15,454 buffers in 30 minutes) while setup was
   missed that far.
-- Mutants: 23 of 30 over all modules against 26 needed. Five survivors were argued to change no
-  output, and two are not reached by any traffic tried.
+- Mutants: 21 of 30 over all modules on the current RTL against 26 needed. Three survivors came
+  with the retimed RTL, the others are explained in `doc/verification.rst`.
 - The RTL comparison of the sign-off trial leaves 7,031 registers unmatched by name.
 - Fill, GDS, extraction, timing at both corners on extracted wires, power, IR drop, DRC and LVS
   wait on a routed database. The SRAM view is typical only, so every figure through an SRAM is
@@ -56,23 +57,23 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -6.8 ps at placement, ideal clocks; -1,017.7 ps after the tree, no repair, older RTL | runs 06, 05 |
-| Placed cells | about 50,000 | 149,292 (no taps) | run 06 |
-| Synthesized cells | at most 150,000 (size bar) | 144,887 | run 06 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -2.6 ps at placement, ideal clocks; -1,021.8 ps after the tree, no repair | run 07 |
+| Placed cells | about 50,000 | 146,987 (no taps) | run 07 |
+| Synthesized cells | at most 150,000 (size bar) | 145,532 | run 07 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
 | Utilization of the L | 46% | 46.6% | run 05 |
-| Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +158.5 ps | run 06 |
+| Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +163.1 ps | run 07 |
 | Global route overflow | none | 0 after 21 rounds | run 05 |
-| Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 | bench, 5608963 |
-| Cycles per 16-point patch, all survive | at most 5.0 | 5.0 | bench, 5608963 |
-| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every run | bench, 5608963 |
-| Hold at SS and FF | no violation | +0.1 ps at FF, ideal clocks; not met after the tree | runs 06, 05 |
-| SLVT share | at most 32% of cells | 10.4% | run 06 |
+| Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 | CI trial, 9ab1d56 |
+| Cycles per 16-point patch, all survive | at most 5.0 | 5.0 | CI trial, 9ab1d56 |
+| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every run | CI trial, 9ab1d56 |
+| Hold at SS and FF | no violation | 0.0 ps at FF, ideal clocks; not repaired after the tree | runs 07, 05 |
+| SLVT share | at most 32% of cells | 12.9% | run 07 |
 | Static IR drop | within 3% per rail | not measured (no routed database) | |
 | Signal layers | M1 to M7 | global route on M2 to M7 | run 05 |
-| Mutants caught | 26 of 30 | 23 of 30 | mutants, 5608963 |
-| Coverage, lines and branches | 90% | 99.8%, 98.7% | coverage, 5608963 |
+| Mutants caught | 26 of 30 | 21 of 30 | CI trial, 9ab1d56 |
+| Coverage, lines and branches | 90% | passes (99.8%, 98.7% on the earlier RTL) | CI trial, 9ab1d56 |
 
 ## Layout of the repository
 
