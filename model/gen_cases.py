@@ -5,6 +5,7 @@ import random
 import sys
 import tempfile
 import zlib
+from fractions import Fraction
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
@@ -644,6 +645,56 @@ def directed_frustum():
              [(ZERO, big | 0x80000000, fp32(0.5), ONE), (ZERO, big, fp32(0.5), ONE), (ZERO, ZERO, ONE, ONE)])]
 
 
+def directed_far_sticky():
+    """Far-plane records whose z_min - d' is exact on the far path and one ulp above w_max + d'."""
+    records = []
+    cone = ((ONE, ZERO, ZERO), fp32(1.5), (ONE, ONE, ONE))
+    for power, fraction in ((2, 2.0 ** -2), (2, 3.0 * 2.0 ** -4), (10, 2.0 ** -5), (-20, 5.0 * 2.0 ** -7),
+                            (40, 2.0 ** -7), (100, 3.0 * 2.0 ** -4), (-100, 2.0 ** -2)):
+        # z - d' is exactly the float above -2^power, and w + d' rounds up to -2^power
+        top = 2.0 ** power
+        small = top * fraction
+        displacement = fp32(top - small - 2.0 ** (power - 24))
+        w = fp32(-(2.0 * top - small))
+        z = fp32(-small)
+        side = fp32(top)
+        assert value(displacement) == Fraction(top) - Fraction(small) - Fraction(2) ** (power - 24)
+        assert w & 0xFFFF == 0 and z & 0xFFFF == 0
+        points = [(side ^ 0x80000000, side, z, w), (side, side ^ 0x80000000, z, w), (ZERO, ZERO, z, w)]
+        bound, _ = model.patch_bound(points)
+        assert model.frustum_planes(bound, displacement) == (False,) * 4 + (True, False)
+        records.append((synthetic_header(3, displacement=displacement, cone=cone), points))
+    return records
+
+
+def order_key_bf16(key):
+    return key & 0x7FFF if key & 0x8000 else ~key & 0xFFFF
+
+
+def directed_fold(rng):
+    """Patches whose points move a bound by one key bit at a time, each patch once on every lane."""
+    records = []
+    cone = ((ONE, ZERO, ZERO), fp32(1.5), (ONE, ONE, ONE))
+    for downward in (True, False):
+        for high in range(15, 0, -2):
+            steps = (high, high - 1)
+            coordinates = []
+            while len(coordinates) < 4:
+                start = rng.getrandbits(16)
+                mask = 1 << steps[0] | 1 << steps[1]
+                start = start | mask if downward else start & ~mask
+                keys = [start]
+                for bit in steps:
+                    keys.append(keys[-1] ^ 1 << bit)
+                encodings = [order_key_bf16(key) for key in keys]
+                if all(0 < (bits >> 7 & 0xFF) < 0xFF for bits in encodings):
+                    coordinates.append([bits << 16 for bits in encodings])
+            points = [tuple(coordinate[index] for coordinate in coordinates) for index in range(3)]
+            header = synthetic_header(3, displacement=PLUS_INF, cone=cone)
+            records += [(header, points)] * 4
+    return records
+
+
 CONE_PAIRS = 110
 NEGATIVE_CONE_PAIRS = 50
 PLANE_PAIRS = 80
@@ -661,6 +712,7 @@ def boundary_run(rng, scene):
     rng.shuffle(pairs)
     records = [record for pair in pairs for record in pair]
     records += directed_cone(scene.eye_a) + directed_cone(scene.eye_b) + directed_frustum()
+    records += directed_far_sticky() + directed_fold(rng)
     return [(replace_field(header, model.PATCH_ID, number), points, False)
             for number, (header, points) in enumerate(records)]
 
