@@ -127,29 +127,45 @@ Reset cases
 Mutants and coverage
 --------------------
 
-The figures below come from ``signoff run signoff/cascavel_pcu.toml --only
-lock,design,bench,mutants`` and ``--only lock,design,bench,coverage`` on the testbench of
-this commit. All twelve runs take about 2 s together.
+The figures below come from one run of ``signoff run signoff/cascavel_pcu.toml --only
+lock,design,bench,mutants,coverage`` on the testbench and RTL of this commit. All twelve runs
+take about 2 s together in a local Verilator build.
 
 ==========================  ===============  =====
 Figure                      Result           Bar
 ==========================  ===============  =====
-Mutants, all modules        23 of 30 caught  26
+Mutants, all modules        22 of 30 caught  26
 Mutants, control logic      19 of 20 caught  14
-RTL lines                   99.8%            90%
+RTL lines                   99.9%            90%
 RTL branches                98.7%            90%
 ==========================  ===============  =====
 
 The mutant draw of the sign-off command gives 30 mutants over all modules and 20 in control
-logic. The near-boundary pairs of the ``counts`` run catch the seven arithmetic mutants of the
-draw that the earlier runs missed. The mutants that no run catches are listed below. The
-first six change no output for any input of the block, for the reasons given, although the
-command's own proof did not settle them. The last two change only timing, or need a bank
-conflict that no run produces.
+logic, and its proof settled one more as equivalent (the ``huge`` term of the rounding of plane
+sum 5). The near-boundary pairs of the ``counts`` run catch most of the arithmetic mutants. The
+far-plane records at the end of the ``boundary`` set catch a sticky bit of the far-path
+alignment of plane sum 4 that is set whenever the shift is at most 24. On an RTL copy with that
+fault the ``counts`` run fails at the first of those records.
+
+The mutants that no run catches are listed below. The reasons in the first six rows were
+worked out from the RTL, and for the accumulator reset an RTL copy with the copy tied low
+passed all twelve runs. The proof of the sign-off command did not settle any of them.
 
 =====================================================  ==========================================================
 Mutant                                                 Why no run catches it
 =====================================================  ==========================================================
+``pcu_reset_copies`` copy 7 of the front stuck at 0    Copy 7 resets only the accumulator, whose reset clears
+(accumulator reset)                                    state that is always written again before it is read.
+                                                       The first fold of a patch takes its point whole, and the
+                                                       lane registers are read only after a take or fold of
+                                                       the same lane. ``result_valid`` follows ``fold``, which
+                                                       the lane clears in its own first reset cycle, so it
+                                                       falls one cycle later and writes a slot that the next
+                                                       patch overwrites
+``pcu_verdict`` ``rst`` stuck at 1 in the enable of    The first carry stage is then loaded in every cycle.
+the first carry stage                                  The second stage takes it only in the cycle after an
+                                                       issue, when it still holds the issued bound, so only
+                                                       the clock activity changes and no output can
 ``pcu_fp_sum3_finish`` tiny flag stuck at 0, in the    The squares are zero or at least 2^-126 and add without
 squared length                                         cancelling, so the sum is never tiny
 ``pcu_reg_bridge`` ``!reg_ack`` stuck at 1 in the      While ``reg_ack`` is high the acknowledge stays high and
@@ -157,13 +173,14 @@ read data load                                         the read value cannot cha
                                                        same value
 ``pcu_throttle`` bit 2 of the patch difference in      The age test reads only bit 6 of the difference
 ``header_ahead``
-``pcu_accumulator`` read register clock enable of      The register is read only in the cycle after a take, when
-lane 2 stuck on                                        it holds the same value either way
 ``pcu_bound_lane`` ``fold_bypass`` of lane 0 stuck at  Without a bypass the lane register still holds the slot's
 1 (control draw)                                       value, because only that lane writes the slot
-``pcu_fp_leading_zeros`` in the widening of w_max,     It needs w_max + d to cancel to about 2^-22 of d. A BF16
-count off by one for a three-bit result                bound widened by the same d comes that close to it only
-                                                       when it is -w_max, and then the sign alone decides
+``pcu_accumulator`` order compare of lane 3, one       Not understood yet. In the mutated netlist it is the
+tree node stuck at 0                                   node over key bits 10 and 11 of one compare. The fold
+                                                       patches at the end of the ``boundary`` set step every
+                                                       key through those bits in both directions, four times
+                                                       so that one copy rides lane 3, and the bound reaches
+                                                       the survivor header beat. The run still misses it
 ``pcu_header_in`` same-cycle term of ``hw_valid``      The header bank write moves one cycle later and only the
 stuck at 0                                             timing of ``hdr_ready`` changes. The interface states no
                                                        header rate that a run could hold it to
