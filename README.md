@@ -46,8 +46,9 @@ Open:
   the slot allocation, whose gates see the clock about 150 to 200 ps before their flops.
 - Hold repair after the tree did not converge (15,454 buffers in 30 minutes) while setup was
   missed that far.
-- Mutants: 21 of 30 over all modules on the current RTL against 26 needed. Three survivors came
-  with the retimed RTL, the others are explained in `doc/verification.rst`.
+- Mutants: 22 of 30 over all modules on the current RTL against 26 needed. The survivors and
+  the reasons argued for them are in `doc/verification.rst`; one (a node of lane 3's slot
+  compare) is not understood yet.
 - The RTL comparison of the sign-off trial leaves 7,031 registers unmatched by name.
 - Fill, GDS, extraction, timing at both corners on extracted wires, power, IR drop, DRC and LVS
   wait on a routed database. The SRAM view is typical only, so every figure through an SRAM is
@@ -72,7 +73,7 @@ Open:
 | SLVT share | at most 32% of cells | 12.9% | run 07 |
 | Static IR drop | within 3% per rail | not measured (no routed database) | |
 | Signal layers | M1 to M7 | global route on M2 to M7 | run 05 |
-| Mutants caught | 26 of 30 | 21 of 30 | CI trial, 9ab1d56 |
+| Mutants caught | 26 of 30 | 22 of 30 | mutant run on the testbench of c87171c |
 | Coverage, lines and branches | 90% | 99.9%, 98.7% | CI trial, 9ab1d56 |
 
 ## Layout of the repository
