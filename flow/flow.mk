@@ -37,30 +37,51 @@ $(eval $(call settings,place,PLACEMENT))
 $(eval $(call settings,cts,CLOCK TREE))
 $(eval $(call settings,route,ROUTING))
 
+# STAGE INPUTS
+# A fresh checkout gives every file a new date, so the scripts and sources a stage reads are
+# compared by content. The list of hashes is rewritten only when one of them changes.
+define inputs
+$(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs: FORCE
+	@mkdir -p $$(@D)
+	@cd $(PCU_ROOT) && sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+endef
+$(eval $(call inputs,synth,$(patsubst $(PCU_ROOT)/%,%,$(PCU_SOURCES)) constraints/func.sdc))
+$(eval $(call inputs,floorplan,flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call inputs,place,flow/supplies.tcl))
+$(eval $(call inputs,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/gate_split.tcl flow/scan_stitch.tcl \
+	flow/supplies.tcl constraints/func.sdc))
+$(eval $(call inputs,route,flow/supplies.tcl))
+
+PCU_STAMPS = $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1) $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: flow-synth flow-floorplan flow-gpl flow-place flow-cts flow-grt flow-route flow-final flow-checks flow-ci flow-ci-place flow-ci-floorplan flow-reports \
 	flow-picture flow-feed-points flow-clean
 
 # SYNTHESIS
-$(PCU_RESULTS)/1_synth.odb: $(PCU_SOURCES) $(PCU_ROOT)/constraints/func.sdc $(PCU_BUILD)/stamps/$(PCU_VARIANT)/synth
+$(PCU_RESULTS)/1_synth.odb: $(call PCU_STAMPS,synth)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 flow-synth: $(PCU_RESULTS)/1_synth.odb
 
 # FLOORPLAN
-$(PCU_FLOORPLAN)/floorplan.tcl: $(PCU_RESULTS)/1_synth.odb $(PCU_ROOT)/flow/floorplan.py
+$(PCU_FLOORPLAN)/floorplan.tcl: $(PCU_RESULTS)/1_synth.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/floorplan.inputs
 	python3 $(PCU_ROOT)/flow/floorplan.py --netlist $(PCU_RESULTS)/1_2_yosys.v \
 		--stat $(PCU_REPORTS)/synth_stat.txt --out $(PCU_FLOORPLAN) \
 		$(if $(PCU_OUTLINE),--outline $(PCU_OUTLINE)) $(if $(PCU_ROW_GAP),--row-gap $(PCU_ROW_GAP))
 
-$(PCU_RESULTS)/2_floorplan.odb: $(PCU_FLOORPLAN)/floorplan.tcl $(PCU_ROOT)/flow/pdn.tcl \
-		$(PCU_ROOT)/flow/scan_swap.tcl $(PCU_BUILD)/stamps/$(PCU_VARIANT)/floorplan
+$(PCU_RESULTS)/2_floorplan.odb: $(PCU_FLOORPLAN)/floorplan.tcl $(call PCU_STAMPS,floorplan)
 	$(ORFS) do-floorplan
 
 flow-floorplan: $(PCU_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(PCU_RESULTS)/3_3_place_gp.odb: $(PCU_RESULTS)/2_floorplan.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/place
+$(PCU_RESULTS)/3_3_place_gp.odb: $(PCU_RESULTS)/2_floorplan.odb $(call PCU_STAMPS,place)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 flow-gpl: $(PCU_RESULTS)/3_3_place_gp.odb
@@ -76,21 +97,25 @@ $(PCU_RESULTS)/3_place.odb: $(PCU_RESULTS)/3_3_place_gp.odb
 flow-place: $(PCU_RESULTS)/3_place.odb
 
 # CLOCK TREE
-$(PCU_RESULTS)/4_cts.odb: $(PCU_RESULTS)/3_place.odb $(PCU_ROOT)/flow/cts_pre.tcl $(PCU_ROOT)/flow/cts_post.tcl \
-		$(PCU_ROOT)/flow/gate_split.tcl $(PCU_ROOT)/flow/scan_stitch.tcl \
-		$(PCU_ROOT)/constraints/func.sdc $(PCU_BUILD)/stamps/$(PCU_VARIANT)/cts
+$(PCU_RESULTS)/4_cts.odb: $(PCU_RESULTS)/3_place.odb $(call PCU_STAMPS,cts)
 	$(ORFS) do-4_1_cts do-4_cts
 
 flow-cts: $(PCU_RESULTS)/4_cts.odb
 
 # ROUTING
-$(PCU_RESULTS)/5_1_grt.odb: $(PCU_RESULTS)/4_cts.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/route
+$(PCU_RESULTS)/5_1_grt.odb: $(PCU_RESULTS)/4_cts.odb $(call PCU_STAMPS,route)
 	$(ORFS) do-5_1_grt
 
 flow-grt: $(PCU_RESULTS)/5_1_grt.odb
 
+# Detailed routing holds the grid graphs of a whole batch of workers at once. With glibc's
+# allocator the first round grew past 40 GB and was killed; with jemalloc, which hands freed
+# pages back, the largest batch peaked at 30 GB.
+PCU_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@test -n "$(PCU_MALLOC)" || { echo "libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 flow-route: $(PCU_RESULTS)/5_route.odb
 
