@@ -2,6 +2,13 @@
 # The tree's buffers are not on the rails until global_connect runs.
 global_connect
 
+# SCAN ORDER
+source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
