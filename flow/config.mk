@@ -60,9 +60,8 @@ export PCU_GATE_SINKS = 32
 # Repair waits for the constraints that count from the built tree (flow/cts_post.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Setup repair after the tree waits for the RTL that registers the slot-allocation gate
-# enables, which miss by up to a nanosecond and which sizing and buffering cannot reach.
-export PCU_CTS_REPAIR ?= -hold
+# Extra arguments of the repair after the tree; "none" skips it.
+export PCU_CTS_REPAIR ?=
 # Flat sign-off reads hold a few ps worse than the flow.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -22,7 +22,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops after the floorplan and are stitched into chains before the clock tree"
+reason = "the flops become scan flops after the floorplan, are stitched into chains before the clock tree and relinked by clock leaf after it"
 
 # CROSSINGS
 [[crossing]]

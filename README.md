@@ -96,7 +96,8 @@ Open:
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with
 OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout and Python 3.
-Only `SIGNOFF PASS` from `signoff` counts as signed off.
+Detailed routing runs under jemalloc (Debian package `libjemalloc2`), because with the default
+allocator it outgrows a 48 GB machine. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Commands
 
