@@ -60,8 +60,10 @@ export PCU_GATE_SINKS = 32
 # Repair waits for the constraints that count from the built tree (flow/cts_post.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Extra arguments of the repair after the tree; "none" skips it.
-export PCU_CTS_REPAIR ?=
+# Extra arguments of the repair after the tree; "none" skips it. Run 08 repaired hold only.
+export PCU_CTS_REPAIR ?= -hold
+# Relink the scan chains by clock leaf after the tree (flow/scan_reorder.tcl).
+export PCU_SCAN_REORDER ?= 0
 # Flat sign-off reads hold a few ps worse than the flow.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
@@ -72,6 +74,10 @@ export MAX_ROUTING_LAYER = M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/supplies.tcl
+# Repair at global route takes the worst endpoints only. At 100% it was still at work after
+# 70 minutes in run 08, its slack stalled at -73 ps.
+export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/grt_pre.tcl
+export PCU_GRT_TNS_END_PERCENT = 5
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -3,11 +3,13 @@
 global_connect
 
 # SCAN ORDER
-source [file dirname [info script]]/scan_reorder.tcl
-estimate_parasitics -placement
-repair_design
-detailed_placement
-global_connect
+if {$::env(PCU_SCAN_REORDER)} {
+  source [file dirname [info script]]/scan_reorder.tcl
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  global_connect
+}
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
