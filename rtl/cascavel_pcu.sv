@@ -81,15 +81,15 @@ module cascavel_pcu #(
   logic [31:0]   eye_next_y;
   logic [31:0]   eye_next_z;
   logic          hw_valid;
-  logic [5:0]    hw_entry;
-  logic [255:0]  hw_data;
   logic          hw_ready;
+  logic [5:0]    hw_sent_entry;
+  logic [255:0]  hw_sent_data;
   logic [3:0]    pw_valid;
-  logic [23:0]   pw_entry;
-  logic [11:0]   pw_pair;
-  logic [11:0]   pw_rot;
-  logic [1023:0] pw_data;
   logic [3:0]    pw_ready;
+  logic [23:0]   pw_sent_entry;
+  logic [11:0]   pw_sent_pair;
+  logic [11:0]   pw_sent_rot;
+  logic [1023:0] pw_sent_data;
   logic          vd_valid;
   logic [5:0]    vd_entry;
   logic          vd_survive;
@@ -121,15 +121,15 @@ module cascavel_pcu #(
       .eye_next_z   (eye_next_z),
       .enables      (enables),
       .hw_valid     (hw_valid),
-      .hw_entry     (hw_entry),
-      .hw_data      (hw_data),
       .hw_ready     (hw_ready),
+      .hw_sent_entry(hw_sent_entry),
+      .hw_sent_data (hw_sent_data),
       .pw_valid     (pw_valid),
-      .pw_entry     (pw_entry),
-      .pw_pair      (pw_pair),
-      .pw_rot       (pw_rot),
-      .pw_data      (pw_data),
       .pw_ready     (pw_ready),
+      .pw_sent_entry(pw_sent_entry),
+      .pw_sent_pair (pw_sent_pair),
+      .pw_sent_rot  (pw_sent_rot),
+      .pw_sent_data (pw_sent_data),
       .vd_valid     (vd_valid),
       .vd_entry     (vd_entry),
       .vd_survive   (vd_survive),
@@ -150,15 +150,15 @@ module cascavel_pcu #(
       .rst_sync  (core_rst_sync),
       .scan_en   (scan_en),
       .hw_valid  (hw_valid),
-      .hw_entry  (hw_entry),
-      .hw_data   (hw_data),
       .hw_ready  (hw_ready),
+      .hw_sent_entry(hw_sent_entry),
+      .hw_sent_data(hw_sent_data),
       .pw_valid  (pw_valid),
-      .pw_entry  (pw_entry),
-      .pw_pair   (pw_pair),
-      .pw_rot    (pw_rot),
-      .pw_data   (pw_data),
       .pw_ready  (pw_ready),
+      .pw_sent_entry(pw_sent_entry),
+      .pw_sent_pair(pw_sent_pair),
+      .pw_sent_rot(pw_sent_rot),
+      .pw_sent_data(pw_sent_data),
       .vd_valid  (vd_valid),
       .vd_entry  (vd_entry),
       .vd_survive(vd_survive),

@@ -5,7 +5,7 @@ module pcu_accumulator #(
     input  logic               clk,
     input  logic               rst,
     input  logic               scan_en,
-    input  logic [3:0]         take,             // lane hands a point on to its update stage
+    input  logic [3:0]         offered,          // lane offers a point, set whenever it hands one on
     input  logic [4*SLOTS-1:0] take_select,      // slot of that point, unless it is point 0
     input  logic [3:0]         fold,
     input  logic [3:0]         fold_first,
@@ -85,9 +85,11 @@ module pcu_accumulator #(
 
     logic read_clk;
 
+    // The early read loads on every offered point, because the take is
+    // decided too late for the gate. Only a taken point's read is used.
     pcu_clock_gate read_gate (
         .clk        (clk),
-        .enable     (take[lane] || rst),
+        .enable     (offered[lane] || rst),
         .test_enable(scan_en),
         .gated_clk  (read_clk)
     );

@@ -8,7 +8,9 @@ module pcu_bound_lane #(
     input  logic                rst,
     input  logic                scan_en,
     input  logic                in_valid,
+    input  logic                in_gate_valid,    // copy of in_valid for the clock gates
     input  logic [127:0]        in_data,
+    input  logic [127:0]        in_sent_data,     // point taken on the last edge
     input  logic                in_last,
     input  logic [3:0]          in_beat,
     input  logic [3:0]          in_age,
@@ -19,11 +21,11 @@ module pcu_bound_lane #(
     input  logic [TAG_BITS-1:0] start_slot,
     input  logic [6:0]          start_patch,
     output logic                pw_valid,
-    output logic [5:0]          pw_entry,
-    output logic [2:0]          pw_pair,
-    output logic [2:0]          pw_rot,
-    output logic [255:0]        pw_data,
     input  logic                pw_ready,
+    output logic [5:0]          pw_sent_entry,    // pair word of the last edge's handshake
+    output logic [2:0]          pw_sent_pair,
+    output logic [2:0]          pw_sent_rot,
+    output logic [255:0]        pw_sent_data,
     output logic                active,           // inside a patch
     output logic [6:0]          patch,
     output logic [4:0]          index,            // points of the patch handed on so far, held at 17
@@ -127,23 +129,35 @@ module pcu_bound_lane #(
 
   // PAIR WRITE
 
-  assign pw_valid = granted && emit && (!start || pw_ready);
-  assign pw_entry = point_patch[5:0];
-  assign pw_pair = point[3:1];
-  assign pw_rot = point_rotation;
-  assign pw_data = odd ? {in_data, pair} : {128'd0, in_data};
+  // The store registers the handshake and takes the word on the next cycle.
+  // Its fields are then in the update stage, the point is still in its
+  // input entry and the pair register has not moved, because it loads only
+  // on an even point, which sends no word.
+  logic       sent_odd;
 
+  assign pw_valid = granted && emit && (!start || pw_ready);
+  assign pw_sent_entry = event_patch[5:0];
+  assign pw_sent_data = sent_odd ? {in_sent_data, pair} : {128'd0, in_sent_data};
+
+  // The take waits on the slot allocation, which is too late for a gate
+  // enable. The gate opens for any even point offered, from flops alone, and
+  // the take picks between the new point and the held one.
   logic pair_clk;
+  logic pair_load;
+
+  assign pair_load = (take && !odd && !in_last && !drop) || rst;
 
   pcu_clock_gate pair_gate (
       .clk        (clk),
-      .enable     ((take && !odd && !in_last && !drop) || rst),
+      .enable     ((in_gate_valid && (!active || !index[0])) || rst),
       .test_enable(scan_en),
       .gated_clk  (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    pair <= in_data;
+    if (pair_load) begin
+      pair <= in_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -169,11 +183,13 @@ module pcu_bound_lane #(
 
   // UPDATE STAGE REGISTER
 
+  // The stage loads on every offered point, taken or not. Its contents are
+  // used only under fold and event_valid, which follow the exact take.
   logic stage_clk;
 
   pcu_clock_gate stage_gate (
       .clk        (clk),
-      .enable     (take || rst),
+      .enable     (in_gate_valid || rst),
       .test_enable(scan_en),
       .gated_clk  (stage_clk)
   );
@@ -188,6 +204,9 @@ module pcu_bound_lane #(
     event_patch <= point_patch;
     event_count <= point + 5'd1;
     event_age <= in_age == 4'd15 ? 4'd15 : in_age + 4'd1;
+    sent_odd <= odd;
+    pw_sent_pair <= point[3:1];
+    pw_sent_rot <= point_rotation;
   end
 
   always_ff @(posedge clk) begin

@@ -1,15 +1,18 @@
 // Back-face cone test, zero-factor rule and effective displacement of one header per cycle.
 module pcu_cone_test #(
     parameter int TAG_BITS = 4,
-    parameter int LATENCY = 8
+    parameter int LATENCY = 8,
+    parameter bit EARLY_INPUTS = 1'b0   // stage 1 takes in_may_be_valid and in_cutoff
 ) (
     input  logic                clk,
     input  logic                rst,
     input  logic                rst_next,   // reset after this edge
     input  logic                scan_en,
     input  logic                in_valid,
+    input  logic                in_may_be_valid, // registered, set whenever in_valid is
     input  logic [TAG_BITS-1:0] in_tag,
     input  logic [511:0]        in_header,
+    input  logic [31:0]         in_cutoff,       // in_header[383:352] from a flop
     input  logic [31:0]         eye_x,
     input  logic [31:0]         eye_y,
     input  logic [31:0]         eye_z,
@@ -39,10 +42,13 @@ module pcu_cone_test #(
     end
   end
 
-  // From stage 2 on, each gate enable is a register of its own, loaded a
-  // cycle ahead of the valid that it follows. The gate's clock pin comes
+  // Each gate enable is a register of its own. From stage 2 on it is loaded
+  // a cycle ahead of the valid that it follows. The gate's clock pin comes
   // well before its flops', so the enable cannot wait on the reset tree or
-  // on a valid's fan-out.
+  // on a valid's fan-out. With EARLY_INPUTS, stage 1 is clocked by a
+  // registered superset of in_valid, because in_valid is decided late and
+  // far away. Its flops then load on cycles without a header, and the stage 1
+  // valid marks those.
   logic [STAGES:2] stage_enable;
 
   always_ff @(posedge clk) begin
@@ -53,7 +59,7 @@ module pcu_cone_test #(
     logic enable;
 
     if (s == 1) begin : g_first
-      assign enable = valid[0] | rst;
+      assign enable = EARLY_INPUTS ? in_may_be_valid : (valid[0] | rst);
     end else begin : g_next
       assign enable = stage_enable[s];
     end
@@ -82,7 +88,7 @@ module pcu_cone_test #(
   assign eye[0] = eye_x;
   assign eye[1] = eye_y;
   assign eye[2] = eye_z;
-  assign cutoff = in_header[383:352];
+  assign cutoff = EARLY_INPUTS ? in_cutoff : in_header[383:352];
   assign displacement = in_header[511:480];
 
   for (genvar i = 0; i < 3; i++) begin : g_fields

@@ -20,15 +20,15 @@ module pcu_front #(
     input  logic [31:0]   eye_next_z,
     input  logic [2:0]    enables,
     output logic          hw_valid,
-    output logic [5:0]    hw_entry,
-    output logic [255:0]  hw_data,
     input  logic          hw_ready,
+    output logic [5:0]    hw_sent_entry,   // header word that the store took on the last edge
+    output logic [255:0]  hw_sent_data,
     output logic [3:0]    pw_valid,
-    output logic [23:0]   pw_entry,
-    output logic [11:0]   pw_pair,
-    output logic [11:0]   pw_rot,
-    output logic [1023:0] pw_data,
     input  logic [3:0]    pw_ready,
+    output logic [23:0]   pw_sent_entry,   // pair words that the store took on the last edge
+    output logic [11:0]   pw_sent_pair,
+    output logic [11:0]   pw_sent_rot,
+    output logic [1023:0] pw_sent_data,
     output logic          vd_valid,
     output logic [5:0]    vd_entry,
     output logic          vd_survive,
@@ -71,6 +71,8 @@ module pcu_front #(
   // THROTTLE
 
   logic [3:0]  lane_valid;
+  logic [3:0]  lane_gate_valid;
+  logic [3:0]  lane_read_valid;
   logic [3:0]  lane_last;
   logic        stop_points;
   logic        stop_headers;
@@ -117,6 +119,8 @@ module pcu_front #(
 
   logic [95:0]         header_eye;
   logic [3:0]          header_age;
+  logic                header_may_be_valid;
+  logic [31:0]         header_cutoff;
   logic [TAG_BITS-1:0] header_slot;
 
   pcu_header_in header_in (
@@ -133,12 +137,14 @@ module pcu_front #(
       .head_valid(header_valid),
       .head_data (header_data),
       .head_eye  (header_eye),
+      .head_cutoff(header_cutoff),
       .head_age  (header_age),
+      .head_may_be_valid(header_may_be_valid),
       .head_take (header_grant),
       .hw_valid  (hw_valid),
-      .hw_entry  (hw_entry),
-      .hw_data   (hw_data),
-      .hw_ready  (hw_ready)
+      .hw_ready  (hw_ready),
+      .sent_entry(hw_sent_entry),
+      .sent_data (hw_sent_data)
   );
 
   // POINT INPUT
@@ -146,6 +152,7 @@ module pcu_front #(
   logic [3:0]   lane_younger;
   logic [3:0]   lane_start_hold;
   logic [511:0] lane_data;
+  logic [511:0] lane_sent_data;
   logic [15:0]  lane_age;
   logic [15:0]  lane_beat;
   logic [3:0]   lane_take;
@@ -163,10 +170,13 @@ module pcu_front #(
       .stop         (stop_points),
       .take         (lane_take),
       .lane_valid   (lane_valid),
+      .lane_gate_valid(lane_gate_valid),
+      .lane_read_valid(lane_read_valid),
       .lane_last    (lane_last),
       .lane_younger (lane_younger),
       .lane_start_hold(lane_start_hold),
       .lane_data    (lane_data),
+      .lane_sent_data(lane_sent_data),
       .lane_age     (lane_age),
       .lane_beat    (lane_beat)
   );
@@ -225,7 +235,9 @@ module pcu_front #(
         .rst            (unit_rst[3+lane]),
         .scan_en        (scan_en),
         .in_valid       (lane_valid[lane]),
+        .in_gate_valid  (lane_gate_valid[lane]),
         .in_data        (lane_data[128*lane +: 128]),
+        .in_sent_data   (lane_sent_data[128*lane +: 128]),
         .in_last        (lane_last[lane]),
         .in_beat        (lane_beat[4*lane +: 4]),
         .in_age         (lane_age[4*lane +: 4]),
@@ -236,11 +248,11 @@ module pcu_front #(
         .start_slot     (start_slot[TAG_BITS*lane +: TAG_BITS]),
         .start_patch    (start_patch[7*lane +: 7]),
         .pw_valid       (pw_valid[lane]),
-        .pw_entry       (pw_entry[6*lane +: 6]),
-        .pw_pair        (pw_pair[3*lane +: 3]),
-        .pw_rot         (pw_rot[3*lane +: 3]),
-        .pw_data        (pw_data[256*lane +: 256]),
         .pw_ready       (pw_ready[lane]),
+        .pw_sent_entry  (pw_sent_entry[6*lane +: 6]),
+        .pw_sent_pair   (pw_sent_pair[3*lane +: 3]),
+        .pw_sent_rot    (pw_sent_rot[3*lane +: 3]),
+        .pw_sent_data   (pw_sent_data[256*lane +: 256]),
         .active         (lane_active[lane]),
         .patch          (lane_patch[7*lane +: 7]),
         .index          (lane_index[5*lane +: 5]),
@@ -272,7 +284,7 @@ module pcu_front #(
       .clk            (clk),
       .rst            (unit_rst[7]),
       .scan_en        (scan_en),
-      .take           (lane_take),
+      .offered        (lane_read_valid),
       .take_select    (read_select_lane),
       .fold           (fold),
       .fold_first     (fold_first),
@@ -295,16 +307,19 @@ module pcu_front #(
   // Its d' outputs are left open, because the frustum test needs d' before
   // the cone result is out. The patch table derives d' at the header stage.
   pcu_cone_test #(
-      .TAG_BITS(TAG_BITS),
-      .LATENCY (CONE_LATENCY)
+      .TAG_BITS    (TAG_BITS),
+      .LATENCY     (CONE_LATENCY),
+      .EARLY_INPUTS(1'b1)
   ) cone_test (
       .clk          (clk),
       .rst          (unit_rst[8]),
       .rst_next     (rst_sync),
       .scan_en      (scan_en),
       .in_valid     (header_grant),
+      .in_may_be_valid(header_may_be_valid),
       .in_tag       (header_slot),
       .in_header    (header_data),
+      .in_cutoff    (header_cutoff),
       .eye_x        (header_eye[31:0]),
       .eye_y        (header_eye[63:32]),
       .eye_z        (header_eye[95:64]),

@@ -13,12 +13,14 @@ module pcu_header_in (
     output logic         head_valid,       // oldest header not yet taken
     output logic [511:0] head_data,
     output logic [95:0]  head_eye,
+    output logic [31:0]  head_cutoff,      // the cutoff word of head_data, from a flop
     output logic [3:0]   head_age,         // cycles since acceptance, less one, held at 15
+    output logic         head_may_be_valid, // registered, set whenever head_valid is
     input  logic         head_take,
     output logic         hw_valid,
-    output logic [5:0]   hw_entry,
-    output logic [255:0] hw_data,
-    input  logic         hw_ready
+    input  logic         hw_ready,
+    output logic [5:0]   sent_entry,       // word taken by the store on the last edge
+    output logic [255:0] sent_data
 );
 
   // ENTRIES
@@ -111,10 +113,31 @@ module pcu_header_in (
   end
   assign head_age = age[take_pointer];
 
+  // The cutoff square starts stage 1 of the cone test with a deep tree, so
+  // the cutoff word of the next head is selected a cycle ahead into a
+  // register of its own, from the entries' next values.
+  logic        take_next;
+  logic [31:0] cutoff_next [2];
+
+  assign take_next = !rst && (take_pointer ^ head_take);
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      cutoff_next[entry] = load_enable[entry] ? hdr_data[383:352] : data[entry][383:352];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_cutoff <= cutoff_next[take_next];
+  end
+
+  // The store registers the handshake next to its queue and reads the word
+  // from here on the next cycle. The entry cannot be reloaded before the end
+  // of that cycle, because its gate enable is worked out a cycle ahead.
   assign hw_valid = valid[write_pointer] && !written[write_pointer]
                   && (taken[write_pointer] || (head_take && take_pointer == write_pointer));
-  assign hw_entry = number[write_pointer][5:0];
-  assign hw_data = data[write_pointer][255:0];
+  assign sent_entry = number[!write_pointer][5:0];
+  assign sent_data = data[!write_pointer][255:0];
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
@@ -181,6 +204,15 @@ module pcu_header_in (
       eye_take_copy <= eye_take_copy ^ {3{head_take}};
       write_pointer <= write_pointer ^ (hw_valid && hw_ready);
     end
+  end
+
+  // CONE TEST GATE
+
+  // The cone test's first stage is clocked whenever a header may be taken,
+  // from this register alone, and its valid follows the exact take. A header
+  // held on the next cycle was either accepted now or is held and not taken.
+  always_ff @(posedge clk) begin
+    head_may_be_valid <= rst_next || accept || (valid[0] && !taken[0]) || (valid[1] && !taken[1]);
   end
 
   // ACCEPTED COUNT

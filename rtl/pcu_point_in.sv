@@ -12,10 +12,13 @@ module pcu_point_in (
     input  logic         stop,             // completion throttle
     input  logic [3:0]   take,             // lane hands its point on this cycle
     output logic [3:0]   lane_valid,
+    output logic [3:0]   lane_gate_valid,  // copies of lane_valid for clock gates
+    output logic [3:0]   lane_read_valid,
     output logic [3:0]   lane_last,
     output logic [3:0]   lane_younger,     // point comes from the younger beat
     output logic [3:0]   lane_start_hold,  // a start here would overtake a lower lane
     output logic [511:0] lane_data,
+    output logic [511:0] lane_sent_data,   // each lane's point of the last cycle
     output logic [15:0]  lane_age,         // cycles since acceptance, less one, held at 15
     output logic [15:0]  lane_beat
 );
@@ -78,8 +81,17 @@ module pcu_point_in (
 
   assign lane_valid = first_valid;
 
+  // An entry is reloaded one cycle after its last point leaves at the
+  // earliest, so a point taken on the last edge can still be read here.
+  logic [3:0] sent_entry;
+
+  always_ff @(posedge clk) begin
+    sent_entry <= first_entry;
+  end
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      lane_sent_data[128*lane +: 128] = data[sent_entry[lane]][128*lane +: 128];
       lane_last[lane] = last[first_entry[lane]][lane];
       lane_data[128*lane +: 128] = data[first_entry[lane]][128*lane +: 128];
       lane_age[4*lane +: 4] = age[first_entry[lane]];
@@ -222,6 +234,27 @@ module pcu_point_in (
       if (accept) begin
         beat_count <= beat_count + 4'd1;
       end
+    end
+  end
+
+  // Two more copies of lane_valid drive the clock gates of the lanes and of
+  // the accumulator's early reads. Those gates open on every offered point
+  // and not only on the taken ones, so the enables leave a flop directly.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_gate_valid <= '0;
+    end else begin
+      lane_gate_valid <= first_valid_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_read_valid <= '0;
+    end else begin
+      lane_read_valid <= first_valid_next;
     end
   end
 

@@ -4,11 +4,12 @@ module pcu_point_store (
     input  logic          rst,
     input  logic          scan_en,
     input  logic [3:0]    pw_valid,
-    input  logic [23:0]   pw_entry,
-    input  logic [11:0]   pw_pair,
-    input  logic [11:0]   pw_rot,
-    input  logic [1023:0] pw_data,
     output logic [3:0]    pw_ready,
+    output logic [3:0]    sent,            // handshake of the last edge, word in flight
+    input  logic [23:0]   sent_entry,
+    input  logic [11:0]   sent_pair,
+    input  logic [11:0]   sent_rot,
+    input  logic [1023:0] sent_data,
     input  logic [7:0]    read_mask,
     input  logic [5:0]    read_entry,
     output logic [2047:0] read_data,
@@ -24,23 +25,42 @@ module pcu_point_store (
   logic [255:0]     head_data [4];
   logic [3:0]       head_pop;
 
+  // A pair word is taken on one edge and written into its queue on the
+  // next, so the queue's gate enables start at a register next to it.
+  logic [3:0] queue_ready;
+
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [2:0] bank;
     logic       second_valid;
     logic [5:0] second_entry;
 
-    assign bank = pw_pair[3*lane +: 3] + pw_rot[3*lane +: 3];
+    assign bank = sent_pair[3*lane +: 3] + sent_rot[3*lane +: 3];
+
+    // Room is judged after this cycle's push and pop, so the queue keeps the
+    // rate of a queue that takes its words on the handshake. Counted without
+    // the pop, the room stalled the lanes often enough for the input
+    // throttle to stop both ports for good in one of the bench runs.
+    assign pw_ready[lane] = second_valid ? head_pop[lane] : !(sent[lane] && head_valid[lane] && !head_pop[lane]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sent[lane] <= 1'b0;
+      end else begin
+        sent[lane] <= pw_valid[lane] && pw_ready[lane];
+      end
+    end
 
     pcu_write_queue #(
-        .WIDTH(259)
+        .WIDTH   (259),
+        .LATE_POP(1'b1)
     ) queue (
         .clk         (clk),
         .rst         (rst),
         .scan_en     (scan_en),
-        .in_valid    (pw_valid[lane]),
-        .in_entry    (pw_entry[6*lane +: 6]),
-        .in_data     ({bank, pw_data[256*lane +: 256]}),
-        .in_ready    (pw_ready[lane]),
+        .in_valid    (sent[lane]),
+        .in_entry    (sent_entry[6*lane +: 6]),
+        .in_data     ({bank, sent_data[256*lane +: 256]}),
+        .in_ready    (queue_ready[lane]),
         .head_valid  (head_valid[lane]),
         .head_entry  (head_entry[lane]),
         .head_data   ({head_bank[lane], head_data[lane]}),
@@ -53,6 +73,12 @@ module pcu_point_store (
     assign queued_valid[2*lane+1] = second_valid;
     assign queued_entry[12*lane +: 6] = head_entry[lane];
     assign queued_entry[12*lane+6 +: 6] = second_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      lane_room: assert ((sent & ~queue_ready) == '0);
+    end
   end
 
   // ARBITRATION

@@ -14,6 +14,7 @@ module pcu_reissue (
     output logic [5:0]  retire_entry,
     input  logic        retire_drained,
     input  logic        header_read_allowed,
+    output logic        header_take,       // header read on the next cycle
     input  logic        pop,
     output logic [6:0]  retired,
     output logic        read_valid,
@@ -131,6 +132,7 @@ module pcu_reissue (
   assign plan_point = issue_ok && busy;
   assign take = issue_ok && !busy && next_has_verdict && next_survive && next_drained && header_read_allowed;
   assign skip = next_has_verdict && !next_survive;
+  assign header_take = take;
   assign first_point = {1'b0, beat, 2'b00};
   assign last_point_beat = engine_count <= first_point + 5'd4;
 

@@ -4,15 +4,15 @@ module pcu_store (
     input  logic          rst_sync,        // synchronized reset, before its copies
     input  logic          scan_en,
     input  logic          hw_valid,
-    input  logic [5:0]    hw_entry,
-    input  logic [255:0]  hw_data,
     output logic          hw_ready,
+    input  logic [5:0]    hw_sent_entry,   // word of the last edge's handshake
+    input  logic [255:0]  hw_sent_data,
     input  logic [3:0]    pw_valid,
-    input  logic [23:0]   pw_entry,
-    input  logic [11:0]   pw_pair,
-    input  logic [11:0]   pw_rot,
-    input  logic [1023:0] pw_data,
     output logic [3:0]    pw_ready,
+    input  logic [23:0]   pw_sent_entry,   // words of the last edge's handshakes
+    input  logic [11:0]   pw_sent_pair,
+    input  logic [11:0]   pw_sent_rot,
+    input  logic [1023:0] pw_sent_data,
     input  logic          vd_valid,
     input  logic [5:0]    vd_entry,
     input  logic          vd_survive,
@@ -42,11 +42,13 @@ module pcu_store (
 
   // REISSUE
 
+  logic [3:0] point_sent;
   logic [5:0] next_entry;
   logic       next_drained;
   logic [5:0] retire_entry;
   logic       retire_drained;
   logic       header_read_allowed;
+  logic       header_take;
   logic       pop;
   logic       read_valid;
   logic       read_header;
@@ -64,14 +66,15 @@ module pcu_store (
       .vd_entry           (vd_entry),
       .vd_survive         (vd_survive),
       .vd_count           (vd_count),
-      .rotation_write     (pw_valid & pw_ready),
-      .rotation_entry     (pw_entry),
-      .rotation_value     (pw_rot),
+      .rotation_write     (point_sent),
+      .rotation_entry     (pw_sent_entry),
+      .rotation_value     (pw_sent_rot),
       .next_entry         (next_entry),
       .next_drained       (next_drained),
       .retire_entry       (retire_entry),
       .retire_drained     (retire_drained),
       .header_read_allowed(header_read_allowed),
+      .header_take        (header_take),
       .pop                (pop),
       .retired            (retired),
       .read_valid         (read_valid),
@@ -95,11 +98,12 @@ module pcu_store (
       .rst         (unit_rst[1]),
       .scan_en     (scan_en),
       .pw_valid    (pw_valid),
-      .pw_entry    (pw_entry),
-      .pw_pair     (pw_pair),
-      .pw_rot      (pw_rot),
-      .pw_data     (pw_data),
       .pw_ready    (pw_ready),
+      .sent        (point_sent),
+      .sent_entry  (pw_sent_entry),
+      .sent_pair   (pw_sent_pair),
+      .sent_rot    (pw_sent_rot),
+      .sent_data   (pw_sent_data),
       .read_mask   (read_mask),
       .read_entry  (read_entry),
       .read_data   (point_read),
@@ -127,20 +131,55 @@ module pcu_store (
 
   assign header_read = read_valid && read_header;
 
+  // The queues' gate enables take header_read from copies of their own,
+  // loaded from the reissue's take, because the reissue's read flags fan out
+  // to every bank and arrive too late for the gates' clock pins.
+  logic header_queue_read;
+  logic info_queue_read;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    header_queue_read <= !unit_rst[2] && header_take;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    info_queue_read <= !unit_rst[3] && header_take;
+  end
+
+  // A header word is taken on one edge and written into its queue on the
+  // next, from a register next to the queue, and its data is read from the
+  // header input on that cycle. Room is judged after this cycle's push and
+  // pop, so the queue always has room for the word in flight.
+  logic header_sent;
+  logic header_queue_ready;
+  logic header_pop;
+
+  assign header_pop = header_valid && !header_queue_read;
+  assign hw_ready = header_second_valid ? header_pop : !(header_sent && header_valid && !header_pop);
+
+  always_ff @(posedge clk) begin
+    if (unit_rst[2]) begin
+      header_sent <= 1'b0;
+    end else begin
+      header_sent <= hw_valid && hw_ready;
+    end
+  end
+
   pcu_write_queue #(
       .WIDTH(256)
   ) header_queue (
       .clk         (clk),
       .rst         (unit_rst[2]),
       .scan_en     (scan_en),
-      .in_valid    (hw_valid),
-      .in_entry    (hw_entry),
-      .in_data     (hw_data),
-      .in_ready    (hw_ready),
+      .in_valid    (header_sent),
+      .in_entry    (hw_sent_entry),
+      .in_data     (hw_sent_data),
+      .in_ready    (header_queue_ready),
       .head_valid  (header_valid),
       .head_entry  (header_entry),
       .head_data   (header_data),
-      .head_pop    (!header_read),
+      .head_pop    (!header_queue_read),
       .second_valid(header_second_valid),
       .second_entry(header_second_entry)
   );
@@ -173,7 +212,7 @@ module pcu_store (
       .head_valid  (info_valid),
       .head_entry  (info_entry),
       .head_data   (info_data),
-      .head_pop    (!header_read),
+      .head_pop    (!info_queue_read),
       .second_valid(info_second_valid),
       .second_entry(info_second_entry)
   );
@@ -191,7 +230,10 @@ module pcu_store (
 
   // WRITES IN FLIGHT
 
-  // A word counts from the cycle it is offered until its bank has taken it.
+  // A word counts from the cycle after its handshake until its bank has
+  // taken it. The handshake cycle itself is left out, because it waits on the
+  // slot allocation, and no patch can have its verdict by then: a header is
+  // written on its take, and a pair no later than the take of its point.
   logic [16:0] pending_valid;
   logic [5:0]  pending_entry [17];
 
@@ -201,11 +243,11 @@ module pcu_store (
       pending_entry[index] = point_queued_entry[6*index +: 6];
     end
     for (int lane = 0; lane < 4; lane++) begin
-      pending_valid[8+lane] = pw_valid[lane];
-      pending_entry[8+lane] = pw_entry[6*lane +: 6];
+      pending_valid[8+lane] = point_sent[lane];
+      pending_entry[8+lane] = pw_sent_entry[6*lane +: 6];
     end
-    pending_valid[12] = hw_valid;
-    pending_entry[12] = hw_entry;
+    pending_valid[12] = header_sent;
+    pending_entry[12] = hw_sent_entry;
     pending_valid[13] = header_valid;
     pending_entry[13] = header_entry;
     pending_valid[14] = header_second_valid;
@@ -270,6 +312,12 @@ module pcu_store (
   always_ff @(posedge clk) begin
     if (!unit_rst[3]) begin
       info_room: assert (!info_push || info_ready);
+    end
+    if (!unit_rst[2]) begin
+      header_room: assert (!header_sent || header_queue_ready);
+    end
+    if (!unit_rst[0]) begin
+      read_copies: assert (header_queue_read == header_read && info_queue_read == header_read);
     end
   end
 

@@ -1,7 +1,8 @@
 // Two-word write queue whose head stays in one register.
 module pcu_write_queue #(
     parameter int WIDTH = 256,
-    parameter bit TAKE_WHILE_FULL = 1'b0
+    parameter bit TAKE_WHILE_FULL = 1'b0,
+    parameter bit LATE_POP = 1'b0
 ) (
     input  logic             clk,
     input  logic             rst,
@@ -48,22 +49,44 @@ module pcu_write_queue #(
 
   // WORDS
 
+  // The second word loads on every push, because a word that goes straight
+  // to the head leaves second_valid low, and nothing reads the second word
+  // then. Its gate waits on no pop.
+  //
+  // With LATE_POP the head gate opens on every push or held second word,
+  // whether or not the head leaves, and a head that stays is held by a select
+  // at its D inputs. The pop then reaches only that select, which has the
+  // whole cycle, and not the gate's enable.
+  logic head_enable;
+  logic head_hold;
+
+  if (LATE_POP) begin : g_late_pop
+    assign head_enable = push || second_valid || rst;
+    assign head_hold = head_valid && !pop && !rst;
+  end else begin : g_early_pop
+    assign head_enable = load_head || rst;
+    assign head_hold = 1'b0;
+  end
+
   pcu_clock_gate head_gate (
       .clk        (clk),
-      .enable     (load_head || rst),
+      .enable     (head_enable),
       .test_enable(scan_en),
       .gated_clk  (head_clk)
   );
 
   pcu_clock_gate second_gate (
       .clk        (clk),
-      .enable     (load_second || rst),
+      .enable     (push || rst),
       .test_enable(scan_en),
       .gated_clk  (second_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (second_valid) begin
+    if (head_hold) begin
+      head_entry <= head_entry;
+      head_data <= head_data;
+    end else if (second_valid) begin
       head_entry <= second_entry;
       head_data <= second_data;
     end else begin
