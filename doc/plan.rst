@@ -261,12 +261,46 @@ ungated leaf is far away. After the tree the SDC is sourced again, so that the p
 count from the mean clock arrival.
 
 A gate's clock pin sees the clock about 150 to 200 ps ahead of its flops, and every copy of a
-gate shares its enable. We therefore load an enable into a register of its own one cycle ahead
-wherever the next value is known, with the reset term taken from the synchronized reset that the unit's copy will hold
-after the edge. This covers the header and point skid entries and the later stages of the
-cone test, the frustum test and the verdict. The remaining gates (slot registers, lane
-registers, write queues, output queue and the first stage of each pipeline) decide their
-enable in the same cycle and use the unit's own reset copy.
+gate shares its enable. After the tree, with a setup of about 67 ps at SS, an enable has about
+860 ps to leave its flop and reach every copy, wire included. An enable therefore comes from a
+flop with at most a gate or two after it, and never crosses the die in the cycle in which its
+value is decided. We load an enable into a register of its own one cycle ahead wherever the
+next value is known, with the reset term taken from the synchronized reset that the unit's
+copy will hold after the edge. This covers the header and point skid entries and the later
+stages of the cone test, the frustum test and the verdict.
+
+Where the exact condition is known only late in the cycle, the gate opens on a registered
+superset of it. The flops then either load data that nothing reads, or keep their value
+through a select at their D inputs, which has the whole cycle:
+
+- The first cone test stage opens whenever a header may be taken, from a register in the
+  header input. Its valid follows the slot grant.
+- A lane's update stage and the accumulator's early read open on every point offered, from
+  copies of the lane valid in the point input. Their contents are used only under fold and
+  event_valid, which follow the exact take.
+- A lane's pair register opens for every even point offered and keeps its value unless the
+  point is taken.
+- The second word of a write queue loads on every push. A point write queue also opens its
+  head on every push or held second word and keeps a head that stays, so the bank arbitration
+  reaches only the select.
+
+Header and pair writes reach their queues one cycle after the handshake, which adds a cycle to
+the write path and none to the verdict. The store registers the handshake next to the queue
+and on the next cycle reads the word from where it still is: the header from its skid entry,
+the pair from the lane's input entry and pair register. Neither can be reloaded before the end
+of that cycle. The queue's room is judged after that cycle's push and pop, so the word in
+flight always fits. The word counts as a pending write of its entry from the cycle after the
+handshake. The handshake cycle itself is not counted, because it waits on the slot allocation
+and no patch has its verdict by then. The header and info queues take the header read flag
+from copies of their own, loaded from the reissue's take.
+
+The cutoff square starts the first cone test stage with a deep tree, so the header input selects
+the cutoff word of the next head a cycle ahead into a register of its own. The rest of the
+header still comes through the select of the take pointer copies.
+
+The remaining gates (slot registers, lane result registers, the header and info queues, the
+output queue and the first frustum test stage) decide their enable in the same cycle from
+flops of their own unit and use the unit's own reset copy.
 
 Full scan:
 
