@@ -270,19 +270,14 @@ copy will hold after the edge. This covers the header and point skid entries and
 stages of the cone test, the frustum test and the verdict.
 
 Where the exact condition is known only late in the cycle, the gate opens on a registered
-superset of it. The flops then either load data that nothing reads, or keep their value
-through a select at their D inputs, which has the whole cycle:
+superset of it, and on the extra cycles the flops load data that nothing reads:
 
 - The first cone test stage opens whenever a header may be taken, from a register in the
   header input. Its valid follows the slot grant.
 - A lane's update stage and the accumulator's early read open on every point offered, from
   copies of the lane valid in the point input. Their contents are used only under fold and
   event_valid, which follow the exact take.
-- A lane's pair register opens for every even point offered and keeps its value unless the
-  point is taken.
-- The second word of a write queue loads on every push. A point write queue also opens its
-  head on every push or held second word and keeps a head that stays, so the bank arbitration
-  reaches only the select.
+- The second word of a write queue loads on every push.
 
 Header and pair writes reach their queues one cycle after the handshake, which adds a cycle to
 the write path and none to the verdict. The store registers the handshake next to the queue
@@ -293,6 +288,11 @@ flight always fits. The word counts as a pending write of its entry from the cyc
 handshake. The handshake cycle itself is not counted, because it waits on the slot allocation
 and no patch has its verdict by then. The header and info queues take the header read flag
 from copies of their own, loaded from the reissue's take.
+
+A lane's pair register loads one cycle after the take of an even point, from a registered
+enable, and takes the point from its input entry, where it still is. The point banks' grants
+are worked out a cycle ahead from the next heads, read mask and priority, so the pops that
+reach the lane queues' gates leave flops.
 
 The cutoff square starts the first cone test stage with a deep tree, so the header input selects
 the cutoff word of the next head a cycle ahead into a register of its own. The rest of the

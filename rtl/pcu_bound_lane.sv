@@ -131,8 +131,8 @@ module pcu_bound_lane #(
 
   // The store registers the handshake and takes the word on the next cycle.
   // Its fields are then in the update stage, the point is still in its
-  // input entry and the pair register has not moved, because it loads only
-  // on an even point, which sends no word.
+  // input entry and the pair register has not moved, because it loads a
+  // cycle after an even point, which sends no word.
   logic       sent_odd;
 
   assign pw_valid = granted && emit && (!start || pw_ready);
@@ -140,24 +140,25 @@ module pcu_bound_lane #(
   assign pw_sent_data = sent_odd ? {in_sent_data, pair} : {128'd0, in_sent_data};
 
   // The take waits on the slot allocation, which is too late for a gate
-  // enable. The gate opens for any even point offered, from flops alone, and
-  // the take picks between the new point and the held one.
+  // enable. The pair register therefore loads a cycle after the take of an
+  // even point, from a registered enable, and takes the point from its input
+  // entry, where it still is.
   logic pair_clk;
   logic pair_load;
 
-  assign pair_load = (take && !odd && !in_last && !drop) || rst;
+  always_ff @(posedge clk) begin
+    pair_load <= !rst && take && !odd && !in_last && !drop;
+  end
 
   pcu_clock_gate pair_gate (
       .clk        (clk),
-      .enable     ((in_gate_valid && (!active || !index[0])) || rst),
+      .enable     (pair_load || rst),
       .test_enable(scan_en),
       .gated_clk  (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    if (pair_load) begin
-      pair <= in_data;
-    end
+    pair <= in_sent_data;
   end
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module pcu_point_store (
     input  logic [11:0]   sent_rot,
     input  logic [1023:0] sent_data,
     input  logic [7:0]    read_mask,
+    input  logic [7:0]    read_mask_next,  // read_mask after this edge
     input  logic [5:0]    read_entry,
     output logic [2047:0] read_data,
     output logic [7:0]    queued_valid,    // lane k head at 2k, second word at 2k+1
@@ -20,6 +21,8 @@ module pcu_point_store (
   // LANE QUEUES
 
   logic [3:0]       head_valid;
+  logic [3:0]       head_next_valid;
+  logic [2:0]       head_next_bank [4];
   logic [5:0]       head_entry [4];
   logic [2:0]       head_bank [4];
   logic [255:0]     head_data [4];
@@ -50,9 +53,10 @@ module pcu_point_store (
       end
     end
 
+    logic [255:0] head_next_data;
+
     pcu_write_queue #(
-        .WIDTH   (259),
-        .LATE_POP(1'b1)
+        .WIDTH(259)
     ) queue (
         .clk         (clk),
         .rst         (rst),
@@ -65,6 +69,8 @@ module pcu_point_store (
         .head_entry  (head_entry[lane]),
         .head_data   ({head_bank[lane], head_data[lane]}),
         .head_pop    (head_pop[lane]),
+        .head_next_valid(head_next_valid[lane]),
+        .head_next_data({head_next_bank[lane], head_next_data}),
         .second_valid(second_valid),
         .second_entry(second_entry)
     );
@@ -88,16 +94,18 @@ module pcu_point_store (
   // Each bank counts the lane in a register of its own, because one shared
   // count ahead of every bank's grant and write data select had too many
   // loads to reach the SRAM pins in time.
+  //
+  // The grants are worked out a cycle ahead from the next heads, read mask
+  // and priority, and registered. The pops then leave flops, because they
+  // reach the queues' gate enables.
   logic [1:0] priority_lane [8];
+  logic [1:0] priority_next [8];
   logic [3:0] grant [8];
+  logic [3:0] grant_next [8];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      if (rst) begin
-        priority_lane[bank] <= '0;
-      end else begin
-        priority_lane[bank] <= priority_lane[bank] + 2'd1;
-      end
+      priority_next[bank] = rst ? 2'd0 : priority_lane[bank] + 2'd1;
     end
   end
 
@@ -105,15 +113,22 @@ module pcu_point_store (
     for (int bank = 0; bank < 8; bank++) begin
       logic       taken;
       logic [1:0] lane;
-      grant[bank] = '0;
-      taken = read_mask[bank];
+      grant_next[bank] = '0;
+      taken = read_mask_next[bank];
       for (int step = 0; step < 4; step++) begin
-        lane = priority_lane[bank] + 2'(step);
-        if (!taken && head_valid[lane] && head_bank[lane] == 3'(bank)) begin
-          grant[bank][lane] = 1'b1;
+        lane = priority_next[bank] + 2'(step);
+        if (!taken && head_next_valid[lane] && head_next_bank[lane] == 3'(bank)) begin
+          grant_next[bank][lane] = 1'b1;
           taken = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      priority_lane[bank] <= priority_next[bank];
+      grant[bank] <= grant_next[bank];
     end
   end
 

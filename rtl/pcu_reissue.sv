@@ -21,6 +21,7 @@ module pcu_reissue (
     output logic        read_header,
     output logic [5:0]  read_entry,
     output logic [7:0]  read_mask,
+    output logic [7:0]  read_mask_next,    // read_mask after this edge
     output logic        data_valid,
     output logic        data_header,
     output logic        data_last,
@@ -208,16 +209,19 @@ module pcu_reissue (
   logic [2:0] read_high_bank;
   logic [3:0] read_keep;
 
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      read_mask_next[bank] = !rst && plan_point && (low_bank == 3'(bank) || (high_used && high_bank == 3'(bank)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      read_mask <= '0;
     end else begin
       read_valid <= take || plan_point;
-      for (int bank = 0; bank < 8; bank++) begin
-        read_mask[bank] <= plan_point && (low_bank == 3'(bank) || (high_used && high_bank == 3'(bank)));
-      end
     end
+    read_mask <= read_mask_next;
   end
 
   always_ff @(posedge clk) begin

@@ -54,6 +54,7 @@ module pcu_store (
   logic       read_header;
   logic [5:0] read_entry;
   logic [7:0] read_mask;
+  logic [7:0] read_mask_next;
   logic       data_valid;
   logic       data_header;
   logic       data_last;
@@ -81,6 +82,7 @@ module pcu_store (
       .read_header        (read_header),
       .read_entry         (read_entry),
       .read_mask          (read_mask),
+      .read_mask_next     (read_mask_next),
       .data_valid         (data_valid),
       .data_header        (data_header),
       .data_last          (data_last),
@@ -105,6 +107,7 @@ module pcu_store (
       .sent_rot    (pw_sent_rot),
       .sent_data   (pw_sent_data),
       .read_mask   (read_mask),
+      .read_mask_next(read_mask_next),
       .read_entry  (read_entry),
       .read_data   (point_read),
       .queued_valid(point_queued_valid),

@@ -1,8 +1,7 @@
 // Two-word write queue whose head stays in one register.
 module pcu_write_queue #(
     parameter int WIDTH = 256,
-    parameter bit TAKE_WHILE_FULL = 1'b0,
-    parameter bit LATE_POP = 1'b0
+    parameter bit TAKE_WHILE_FULL = 1'b0
 ) (
     input  logic             clk,
     input  logic             rst,
@@ -15,6 +14,8 @@ module pcu_write_queue #(
     output logic [5:0]       head_entry,
     output logic [WIDTH-1:0] head_data,
     input  logic             head_pop,
+    output logic             head_next_valid,  // head after this edge
+    output logic [WIDTH-1:0] head_next_data,
     output logic             second_valid,
     output logic [5:0]       second_entry
 );
@@ -42,7 +43,7 @@ module pcu_write_queue #(
       head_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      head_valid <= second_valid || push || (head_valid && !pop);
+      head_valid <= head_next_valid;
       second_valid <= (second_valid && !pop) || load_second;
     end
   end
@@ -52,25 +53,15 @@ module pcu_write_queue #(
   // The second word loads on every push, because a word that goes straight
   // to the head leaves second_valid low, and nothing reads the second word
   // then. Its gate waits on no pop.
-  //
-  // With LATE_POP the head gate opens on every push or held second word,
-  // whether or not the head leaves, and a head that stays is held by a select
-  // at its D inputs. The pop then reaches only that select, which has the
-  // whole cycle, and not the gate's enable.
-  logic head_enable;
-  logic head_hold;
+  logic [WIDTH-1:0] head_load_data;
 
-  if (LATE_POP) begin : g_late_pop
-    assign head_enable = push || second_valid || rst;
-    assign head_hold = head_valid && !pop && !rst;
-  end else begin : g_early_pop
-    assign head_enable = load_head || rst;
-    assign head_hold = 1'b0;
-  end
+  assign head_load_data = second_valid ? second_data : in_data;
+  assign head_next_valid = !rst && (second_valid || push || (head_valid && !pop));
+  assign head_next_data = (load_head || rst) ? head_load_data : head_data;
 
   pcu_clock_gate head_gate (
       .clk        (clk),
-      .enable     (head_enable),
+      .enable     (load_head || rst),
       .test_enable(scan_en),
       .gated_clk  (head_clk)
   );
@@ -83,16 +74,8 @@ module pcu_write_queue #(
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_hold) begin
-      head_entry <= head_entry;
-      head_data <= head_data;
-    end else if (second_valid) begin
-      head_entry <= second_entry;
-      head_data <= second_data;
-    end else begin
-      head_entry <= in_entry;
-      head_data <= in_data;
-    end
+    head_entry <= second_valid ? second_entry : in_entry;
+    head_data <= head_load_data;
   end
 
   always_ff @(posedge second_clk) begin
