@@ -6,6 +6,7 @@ module pcu_bound_lane #(
 ) (
     input  logic                clk,
     input  logic                rst,
+    input  logic                rst_next,         // reset after this edge
     input  logic                scan_en,
     input  logic                in_valid,
     input  logic                in_gate_valid,    // copy of in_valid for the clock gates
@@ -141,18 +142,18 @@ module pcu_bound_lane #(
 
   // The take waits on the slot allocation, which is too late for a gate
   // enable. The pair register therefore loads a cycle after the take of an
-  // even point, from a registered enable, and takes the point from its input
-  // entry, where it still is.
+  // even point, from a registered enable that also holds the reset term, and
+  // takes the point from its input entry, where it still is.
   logic pair_clk;
   logic pair_load;
 
   always_ff @(posedge clk) begin
-    pair_load <= !rst && take && !odd && !in_last && !drop;
+    pair_load <= rst_next || (!rst && take && !odd && !in_last && !drop);
   end
 
   pcu_clock_gate pair_gate (
       .clk        (clk),
-      .enable     (pair_load || rst),
+      .enable     (pair_load),
       .test_enable(scan_en),
       .gated_clk  (pair_clk)
   );

@@ -233,6 +233,7 @@ module pcu_front #(
     ) bound_lane (
         .clk            (clk),
         .rst            (unit_rst[3+lane]),
+        .rst_next       (rst_sync),
         .scan_en        (scan_en),
         .in_valid       (lane_valid[lane]),
         .in_gate_valid  (lane_gate_valid[lane]),

@@ -34,6 +34,14 @@ module pcu_write_queue #(
   assign push = in_valid && in_ready;
   assign pop = head_pop && head_valid;
   assign load_head = (pop && second_valid) || (push && (!head_valid || pop));
+
+  // The head gate takes second_valid from a copy of its own, because the
+  // flag also selects every bit of the head's input word and its buffer tree
+  // came too late for the gate's clock pin.
+  logic second_valid_gate;
+  logic head_gate_enable;
+
+  assign head_gate_enable = (pop && second_valid_gate) || (push && (!head_valid || pop)) || rst;
   assign load_second = push && head_valid && (!pop || second_valid);
 
   // VALID FLAGS
@@ -45,6 +53,15 @@ module pcu_write_queue #(
     end else begin
       head_valid <= head_next_valid;
       second_valid <= (second_valid && !pop) || load_second;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_valid_gate <= 1'b0;
+    end else begin
+      second_valid_gate <= (second_valid && !pop) || load_second;
     end
   end
 
@@ -61,7 +78,7 @@ module pcu_write_queue #(
 
   pcu_clock_gate head_gate (
       .clk        (clk),
-      .enable     (load_head || rst),
+      .enable     (head_gate_enable),
       .test_enable(scan_en),
       .gated_clk  (head_clk)
   );
