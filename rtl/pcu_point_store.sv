@@ -4,12 +4,14 @@ module pcu_point_store (
     input  logic          rst,
     input  logic          scan_en,
     input  logic [3:0]    pw_valid,
-    input  logic [23:0]   pw_entry,
-    input  logic [11:0]   pw_pair,
-    input  logic [11:0]   pw_rot,
-    input  logic [1023:0] pw_data,
     output logic [3:0]    pw_ready,
+    output logic [3:0]    sent,            // handshake of the last edge, word in flight
+    input  logic [23:0]   sent_entry,
+    input  logic [11:0]   sent_pair,
+    input  logic [11:0]   sent_rot,
+    input  logic [1023:0] sent_data,
     input  logic [7:0]    read_mask,
+    input  logic [7:0]    read_mask_next,  // read_mask after this edge
     input  logic [5:0]    read_entry,
     output logic [2047:0] read_data,
     output logic [7:0]    queued_valid,    // lane k head at 2k, second word at 2k+1
@@ -19,17 +21,39 @@ module pcu_point_store (
   // LANE QUEUES
 
   logic [3:0]       head_valid;
+  logic [3:0]       head_next_valid;
+  logic [2:0]       head_next_bank [4];
   logic [5:0]       head_entry [4];
   logic [2:0]       head_bank [4];
   logic [255:0]     head_data [4];
   logic [3:0]       head_pop;
+
+  // A pair word is taken on one edge and written into its queue on the
+  // next, so the queue's gate enables start at a register next to it.
+  logic [3:0] queue_ready;
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [2:0] bank;
     logic       second_valid;
     logic [5:0] second_entry;
 
-    assign bank = pw_pair[3*lane +: 3] + pw_rot[3*lane +: 3];
+    assign bank = sent_pair[3*lane +: 3] + sent_rot[3*lane +: 3];
+
+    // Room is judged after this cycle's push and pop, so the queue keeps the
+    // rate of a queue that takes its words on the handshake. Counted without
+    // the pop, the room stalled the lanes often enough for the input
+    // throttle to stop both ports for good in one of the bench runs.
+    assign pw_ready[lane] = second_valid ? head_pop[lane] : !(sent[lane] && head_valid[lane] && !head_pop[lane]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sent[lane] <= 1'b0;
+      end else begin
+        sent[lane] <= pw_valid[lane] && pw_ready[lane];
+      end
+    end
+
+    logic [255:0] head_next_data;
 
     pcu_write_queue #(
         .WIDTH(259)
@@ -37,14 +61,16 @@ module pcu_point_store (
         .clk         (clk),
         .rst         (rst),
         .scan_en     (scan_en),
-        .in_valid    (pw_valid[lane]),
-        .in_entry    (pw_entry[6*lane +: 6]),
-        .in_data     ({bank, pw_data[256*lane +: 256]}),
-        .in_ready    (pw_ready[lane]),
+        .in_valid    (sent[lane]),
+        .in_entry    (sent_entry[6*lane +: 6]),
+        .in_data     ({bank, sent_data[256*lane +: 256]}),
+        .in_ready    (queue_ready[lane]),
         .head_valid  (head_valid[lane]),
         .head_entry  (head_entry[lane]),
         .head_data   ({head_bank[lane], head_data[lane]}),
         .head_pop    (head_pop[lane]),
+        .head_next_valid(head_next_valid[lane]),
+        .head_next_data({head_next_bank[lane], head_next_data}),
         .second_valid(second_valid),
         .second_entry(second_entry)
     );
@@ -55,6 +81,12 @@ module pcu_point_store (
     assign queued_entry[12*lane+6 +: 6] = second_entry;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      lane_room: assert ((sent & ~queue_ready) == '0);
+    end
+  end
+
   // ARBITRATION
 
   // Survivor reads take their banks first. The lane checked first moves on
@@ -62,16 +94,18 @@ module pcu_point_store (
   // Each bank counts the lane in a register of its own, because one shared
   // count ahead of every bank's grant and write data select had too many
   // loads to reach the SRAM pins in time.
+  //
+  // The grants are worked out a cycle ahead from the next heads, read mask
+  // and priority, and registered. The pops then leave flops, because they
+  // reach the queues' gate enables.
   logic [1:0] priority_lane [8];
+  logic [1:0] priority_next [8];
   logic [3:0] grant [8];
+  logic [3:0] grant_next [8];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      if (rst) begin
-        priority_lane[bank] <= '0;
-      end else begin
-        priority_lane[bank] <= priority_lane[bank] + 2'd1;
-      end
+      priority_next[bank] = rst ? 2'd0 : priority_lane[bank] + 2'd1;
     end
   end
 
@@ -79,15 +113,22 @@ module pcu_point_store (
     for (int bank = 0; bank < 8; bank++) begin
       logic       taken;
       logic [1:0] lane;
-      grant[bank] = '0;
-      taken = read_mask[bank];
+      grant_next[bank] = '0;
+      taken = read_mask_next[bank];
       for (int step = 0; step < 4; step++) begin
-        lane = priority_lane[bank] + 2'(step);
-        if (!taken && head_valid[lane] && head_bank[lane] == 3'(bank)) begin
-          grant[bank][lane] = 1'b1;
+        lane = priority_next[bank] + 2'(step);
+        if (!taken && head_next_valid[lane] && head_next_bank[lane] == 3'(bank)) begin
+          grant_next[bank][lane] = 1'b1;
           taken = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      priority_lane[bank] <= priority_next[bank];
+      grant[bank] <= grant_next[bank];
     end
   end
 

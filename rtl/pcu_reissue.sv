@@ -14,12 +14,14 @@ module pcu_reissue (
     output logic [5:0]  retire_entry,
     input  logic        retire_drained,
     input  logic        header_read_allowed,
+    output logic        header_take,       // header read on the next cycle
     input  logic        pop,
     output logic [6:0]  retired,
     output logic        read_valid,
     output logic        read_header,
     output logic [5:0]  read_entry,
     output logic [7:0]  read_mask,
+    output logic [7:0]  read_mask_next,    // read_mask after this edge
     output logic        data_valid,
     output logic        data_header,
     output logic        data_last,
@@ -131,6 +133,7 @@ module pcu_reissue (
   assign plan_point = issue_ok && busy;
   assign take = issue_ok && !busy && next_has_verdict && next_survive && next_drained && header_read_allowed;
   assign skip = next_has_verdict && !next_survive;
+  assign header_take = take;
   assign first_point = {1'b0, beat, 2'b00};
   assign last_point_beat = engine_count <= first_point + 5'd4;
 
@@ -206,16 +209,19 @@ module pcu_reissue (
   logic [2:0] read_high_bank;
   logic [3:0] read_keep;
 
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      read_mask_next[bank] = !rst && plan_point && (low_bank == 3'(bank) || (high_used && high_bank == 3'(bank)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      read_mask <= '0;
     end else begin
       read_valid <= take || plan_point;
-      for (int bank = 0; bank < 8; bank++) begin
-        read_mask[bank] <= plan_point && (low_bank == 3'(bank) || (high_used && high_bank == 3'(bank)));
-      end
     end
+    read_mask <= read_mask_next;
   end
 
   always_ff @(posedge clk) begin
