@@ -310,6 +310,9 @@ Full scan:
   eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 split the core_clk flops
   into strips of equal count from west to east, each walked in a serpentine, and chain 7
   holds the cfg_clk flops.
+- Once the tree is built, each chain is relinked one clock leaf at a time, so that only the
+  links between leaves see skew. On the run 07 placement this took the scan inputs that miss
+  hold at FF before repair from 2,562 to 554.
 - Each chain stays in one clock domain, and no chain ends on a synchronizer's first stage.
   A first stage goes at the head of its chain, followed by its second stage.
 - The SDFH has only a QN output, so every stage inverts. A chain of odd length returns its
@@ -511,7 +514,19 @@ period. SLVT cells are limited to 32% of the cell count.
 Status
 ------
 
-The outline is not yet frozen. RTL freeze has not been declared, so the bounding box, the
-notch and the pin sides can still change. They are added to the sign-off limits at freeze.
-Every figure in these notes is planned, derived or estimated, and the run records give the
-measured ones.
+RTL freeze is declared on the RTL of run 09, which moves the header and pair writes a cycle
+later and takes every clock-gate enable from flops. A later RTL change needs a reason from a
+report, a review or a failing test. At freeze the outline is fixed from run 09's synthesis
+(149,405 cells, 18,557 um2 of standard cells before placement) at 46% utilization of the L:
+
+===================  ==============================
+Item                 Value
+===================  ==============================
+Bounding box         320.976 x 314.820 um
+Notch                x >= 192.240 um, y >= 172.800 um
+Core of the L        81,398 um2
+===================  ==============================
+
+The flow now takes this outline as given (``PCU_OUTLINE``). It is not in the sign-off limits
+yet. Every figure in these notes is planned, derived or estimated, and the run records give
+the measured ones.

@@ -217,3 +217,11 @@ Limits
   of the reissue unit on that check in every run was for the bank-1 word of its own verdict,
   which is written before it is read in any case. A design that skipped the check passes
   every run.
+- ``tests/unit/arith_vectors.py`` instantiates the cone test with its early stage-1 enable off,
+  which is the module's default. The block turns it on, so that mode is checked only by the
+  top-level runs.
+- While the header and pair writes were moved a cycle later, one intermediate RTL stopped both
+  input ports for good in the registers run: all four lanes inside a patch, no point waiting,
+  an empty completion queue, and ``pcu_throttle`` holding both stop flags. The committed RTL
+  passes every run, but neither a run nor a proof shows that the throttle cannot reach that
+  state.

@@ -8,8 +8,9 @@ PCU_RESULTS = $(PCU_BUILD)/results/asap7/cascavel_pcu/$(PCU_VARIANT)
 PCU_REPORTS = $(PCU_BUILD)/reports/asap7/cascavel_pcu/$(PCU_VARIANT)
 PCU_FLOORPLAN = $(PCU_BUILD)/floorplan/$(PCU_VARIANT)
 
-# Fixed once the RTL is frozen; empty derives the outline from the synthesized area.
-PCU_OUTLINE ?=
+# Bounding box of the L, fixed at RTL freeze from the synthesized area of the frozen RTL at 46%
+# utilization (run 09). Empty derives it from the synthesized area again.
+PCU_OUTLINE ?= 320.976 314.820
 PCU_ROW_GAP ?=
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it goes on the command line.
