@@ -257,8 +257,9 @@ of at most 32 nearby flops. The SRAM clock pins stay on the tree builder's macro
 balances them against the register tree. In run 05 their mean clock arrival at SS was 526 to
 599 ps, within the 471 to 630 ps of the flops. Moving them onto the nearest ungated register
 leaf does not work here, because the flops beside the SRAMs are all gated and the nearest
-ungated leaf is far away. After the tree the SDC is sourced again, so that the port budgets
-count from the mean clock arrival.
+ungated leaf is far away. Nor does hanging them on the clock net of the nearest gate copy in
+a tree built without them, which clocks them about 250 ps ahead of the flops (run 08). After
+the tree the SDC is sourced again, so that the port budgets count from the mean clock arrival.
 
 A gate's clock pin sees the clock about 150 to 200 ps ahead of its flops, and every copy of a
 gate shares its enable. After the tree, with a setup of about 67 ps at SS, an enable has about
@@ -310,9 +311,10 @@ Full scan:
   eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 split the core_clk flops
   into strips of equal count from west to east, each walked in a serpentine, and chain 7
   holds the cfg_clk flops.
-- Once the tree is built, each chain is relinked one clock leaf at a time, so that only the
-  links between leaves see skew. On the run 07 placement this took the scan inputs that miss
-  hold at FF before repair from 2,562 to 554.
+- Once the tree is built, each chain can be relinked one clock leaf at a time
+  (``PCU_SCAN_REORDER``), so that only the links between leaves see skew. This took the scan
+  inputs that miss hold at FF before repair from 2,562 to 554 (run 08 record) and to 676 on
+  the frozen RTL (run 09).
 - Each chain stays in one clock domain, and no chain ends on a synchronizer's first stage.
   A first stage goes at the head of its chain, followed by its second stage.
 - The SDFH has only a QN output, so every stage inverts. A chain of odd length returns its

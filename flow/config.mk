@@ -60,10 +60,11 @@ export PCU_GATE_SINKS = 32
 # Repair waits for the constraints that count from the built tree (flow/cts_post.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Extra arguments of the repair after the tree; "none" skips it. Run 08 repaired hold only.
-export PCU_CTS_REPAIR ?= -hold
+# Extra arguments of the repair after the tree; "none" skips it. Run 08 repaired hold only
+# (-hold), with the chains left as stitched (PCU_SCAN_REORDER=0).
+export PCU_CTS_REPAIR ?=
 # Relink the scan chains by clock leaf after the tree (flow/scan_reorder.tcl).
-export PCU_SCAN_REORDER ?= 0
+export PCU_SCAN_REORDER ?= 1
 # Flat sign-off reads hold a few ps worse than the flow.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
