@@ -57,43 +57,43 @@ subsets of that CONTROL.
 Runs
 ----
 
-=============  ==============================================================  ==============================================  ========
-Run            Drives                                                          Checks beyond the common ones                   Review
-=============  ==============================================================  ==============================================  ========
-workload       512 16-point patches, lanes staggered by 4, headers ahead,      Rate figures and their goals (see below)        3, 4, 13
-               ``srv_ready`` high. 80% survivors, then 100%
-traffic        96 16-point patches in each of 15 classes: five lane patterns   Cycles per patch of each class, 4.0 at most     3
-               times three header policies
-short          3-point patches, lanes in step with headers ahead, then with    LATENCY under the completion throttle           2, 13, 15
-               the last point, then free lanes with gaps on the header port
-late_headers   Mixed counts, headers only after the last point, at the n-8     Content and latency at the window limit,        5, 14, 15
-               limit, with four lane patterns, one of them with idles. Then    LATENCY while lanes wait for slots
-               480 patches of up to eight points with gaps on the header
-               port, so that lanes wait for slots beside last points
-counts         Every count 3 to 16 and the numeric corner cases, four lane     Bounds, d, flags and zero pairs, with eye A     6, 9, 10, 14
-               and header mixes. Four passes in step put every case on         and then eye B. Every verdict of the
-               every lane. Then the ``boundary`` case set, once with each      near-boundary pairs
-               eye
-backpressure   Random idles, mixed headers, random ``srv_ready`` at 50%, 85%   Order and content under backpressure, PATCHES   8, 13
-               and 30% with bursts. Then short patches in step behind a        read in traffic
-               400-cycle stop that fills the 64 entries, and a clean segment
-eye_move       Shadow writes of eye B and EYE_COMMIT in mid-traffic            Each patch fits eye A or eye B with one         7
-                                                                               switch point, A before the commit request,
-                                                                               B after its acknowledge, counters fit it
-core_reset     Core reset of 8 cycles in mid-traffic with ``srv_ready`` low,   Reset values, first register access and         12
-               twice. Points first after one, header first after the other.    first beats after reset, clean restart
-               ``test_mode`` high in the first half of the power-on reset
-cfg_reset      Four cfg resets of 8 cycles inside a register access (request,  Cut write leaves the old or new value,          12
-               acknowledge and release phases) during checked traffic          core registers and traffic undisturbed
-both_resets    Core, cfg and both resets at 8 cycles of each clock, started    Cut write leaves an allowed value, cut read     12
-               in every cycle of a register write and of a register read,      returns ID, a short checked segment after
-               from random traffic with random ``srv_ready``                   every reset
-count_error    The marked patches with the last marker one point early or one  STATUS bit 0, count error flag on every later   11
-               point late, then core reset and a clean segment                 survivor, STATUS clear after reset
-registers      Register map, unmapped addresses, read-only writes, commit,     Reset values, write masks, aliases, enables,    7
-               each CONTROL subset, counter wrap, counter writes and reads     write against increment, reads that stay
-               in traffic                                                      stable under ``reg_ack``
-=============  ==============================================================  ==============================================  ========
+=============================================================  ==============================================================  =============================================  ============
+Run                                                            Drives                                                          Checks beyond the common ones                  Review
+=============================================================  ==============================================================  =============================================  ============
+workload                                                       512 16-point patches, lanes staggered by 4, headers ahead,      Rate figures and their goals (see below)       3, 4, 13
+``srv_ready`` high. 80% survivors, then 100%
+traffic                                                        96 16-point patches in each of 15 classes: five lane patterns   Cycles per patch of each class, 4.0 at most    3
+times three header policies
+short                                                          3-point patches, lanes in step with headers ahead, then with    LATENCY under the completion throttle          2, 13, 15
+the last point, then free lanes with gaps on the header port
+late_headers                                                   Mixed counts, headers only after the last point, at the n-8     Content and latency at the window limit,       5, 14, 15
+limit, with four lane patterns, one of them with idles. Then   LATENCY while lanes wait for slots
+480 patches of up to eight points with gaps on the header
+port, so that lanes wait for slots beside last points
+counts                                                         Every count 3 to 16 and the numeric corner cases, four lane     Bounds, d, flags and zero pairs, with eye A    6, 9, 10, 14
+and header mixes. Four passes in step put every case on        and then eye B. Every verdict of the
+every lane. Then the ``boundary`` case set, once with each     near-boundary pairs
+eye
+backpressure                                                   Random idles, mixed headers, random ``srv_ready`` at 50%, 85%   Order and content under backpressure, PATCHES  8, 13
+and 30% with bursts. Then short patches in step behind a       read in traffic
+400-cycle stop that fills the 64 entries, and a clean segment
+eye_move                                                       Shadow writes of eye B and EYE_COMMIT in mid-traffic            Each patch fits eye A or eye B with one        7
+switch point, A before the commit request,
+B after its acknowledge, counters fit it
+core_reset                                                     Core reset of 8 cycles in mid-traffic with ``srv_ready`` low,   Reset values, first register access and        12
+twice. Points first after one, header first after the other.   first beats after reset, clean restart
+``test_mode`` high in the first half of the power-on reset
+cfg_reset                                                      Four cfg resets of 8 cycles inside a register access (request,  Cut write leaves the old or new value,         12
+acknowledge and release phases) during checked traffic         core registers and traffic undisturbed
+both_resets                                                    Core, cfg and both resets at 8 cycles of each clock, started    Cut write leaves an allowed value, cut read    12
+in every cycle of a register write and of a register read,     returns ID, a short checked segment after
+from random traffic with random ``srv_ready``                  every reset
+count_error                                                    The marked patches with the last marker one point early or one  STATUS bit 0, count error flag on every later  11
+point late, then core reset and a clean segment                survivor, STATUS clear after reset
+registers                                                      Register map, unmapped addresses, read-only writes, commit,     Reset values, write masks, aliases, enables,   7
+each CONTROL subset, counter wrap, counter writes and reads    write against increment, reads that stay
+in traffic                                                     stable under ``reg_ack``
+=============================================================  ==============================================================  =============================================  ============
 
 The review column gives the rows of the Cascavel-PCU design review that each run covers.
 
@@ -128,65 +128,66 @@ Mutants and coverage
 --------------------
 
 The figures below come from one run of ``signoff run signoff/cascavel_pcu.toml --only
-lock,design,bench,mutants,coverage`` on the testbench and RTL of this commit. All twelve runs
-take about 2 s together in a local Verilator build.
+lock,design,bench,mutants,coverage``, the CI trial of commit 97213c7 on the frozen RTL. All
+twelve runs take about 2 s together in a local Verilator build.
 
-==========================  ===============  =====
-Figure                      Result           Bar
-==========================  ===============  =====
-Mutants, all modules        22 of 30 caught  26
-Mutants, control logic      19 of 20 caught  14
-RTL lines                   99.9%            90%
-RTL branches                98.7%            90%
-==========================  ===============  =====
+======================  ===============  ===
+Figure                  Result           Bar
+======================  ===============  ===
+Mutants, all modules    22 of 30 caught  26
+Mutants, control logic  19 of 20 caught  14
+RTL lines               99.9%            90%
+RTL branches            98.8%            90%
+======================  ===============  ===
 
 The mutant draw of the sign-off command gives 30 mutants over all modules and 20 in control
-logic, and its proof settled one more as equivalent (the ``huge`` term of the rounding of plane
-sum 5). The near-boundary pairs of the ``counts`` run catch most of the arithmetic mutants. The
+logic, and its proof settled one more in each as equivalent: the ``huge`` term of the rounding
+of plane sum 5, and ``pop`` in the header queue's own copy of ``second_valid``. The near-boundary pairs of the ``counts`` run catch most of the arithmetic mutants. The
 far-plane records at the end of the ``boundary`` set catch a sticky bit of the far-path
 alignment of plane sum 4 that is set whenever the shift is at most 24. On an RTL copy with that
 fault the ``counts`` run fails at the first of those records.
 
-The mutants that no run catches are listed below. The reasons in the first six rows were
+The mutants that no run catches are listed below. The reasons in the first seven rows were
 worked out from the RTL, and for the accumulator reset an RTL copy with the copy tied low
 passed all twelve runs. The proof of the sign-off command did not settle any of them.
 
-=====================================================  ==========================================================
-Mutant                                                 Why no run catches it
-=====================================================  ==========================================================
-``pcu_reset_copies`` copy 7 of the front stuck at 0    Copy 7 resets only the accumulator, whose reset clears
-(accumulator reset)                                    state that is always written again before it is read.
-                                                       The first fold of a patch takes its point whole, and the
-                                                       lane registers are read only after a take or fold of
-                                                       the same lane. ``result_valid`` follows ``fold``, which
-                                                       the lane clears in its own first reset cycle, so it
-                                                       falls one cycle later and writes a slot that the next
-                                                       patch overwrites
-``pcu_verdict`` ``rst`` stuck at 1 in the enable of    The first carry stage is then loaded in every cycle.
-the first carry stage                                  The second stage takes it only in the cycle after an
-                                                       issue, when it still holds the issued bound, so only
-                                                       the clock activity changes and no output can
-``pcu_fp_sum3_finish`` tiny flag stuck at 0, in the    The squares are zero or at least 2^-126 and add without
-squared length                                         cancelling, so the sum is never tiny
-``pcu_reg_bridge`` ``!reg_ack`` stuck at 1 in the      While ``reg_ack`` is high the acknowledge stays high and
-read data load                                         the read value cannot change, so the reload writes the
-                                                       same value
-``pcu_throttle`` bit 2 of the patch difference in      The age test reads only bit 6 of the difference
+========================================================  ==========================================================
+Mutant                                                    Why no run catches it
+========================================================  ==========================================================
+``pcu_reset_copies`` copy 7 of the front stuck at 0       Copy 7 resets only the accumulator, whose reset clears
+(accumulator reset)                                       state that is always written again before it is read.
+The first fold of a patch takes its point whole, and the
+lane registers are read only after a take or fold of
+the same lane. ``result_valid`` follows ``fold``, which
+the lane clears in its own first reset cycle, so it
+falls one cycle later and writes a slot that the next
+patch overwrites
+``pcu_verdict`` ``rst`` stuck at 1 in the enable of       The first carry stage is then loaded in every cycle.
+the first carry stage                                     The second stage takes it only in the cycle after an
+issue, when it still holds the issued bound, so only
+the clock activity changes and no output can
+``pcu_fp_sum3_finish`` tiny flag stuck at 0, in the       The squares are zero or at least 2^-126 and add without
+squared length                                            cancelling, so the sum is never tiny
+``pcu_reg_bridge`` ``!reg_ack`` stuck at 1 in the         While ``reg_ack`` is high the acknowledge stays high and
+read data load                                            the read value cannot change, so the reload writes the
+same value
+``pcu_throttle`` bit 2 of the patch difference in         The age test reads only bit 6 of the difference
 ``header_ahead``
-``pcu_bound_lane`` ``fold_bypass`` of lane 0 stuck at  Without a bypass the lane register still holds the slot's
-1 (control draw)                                       value, because only that lane writes the slot
-``pcu_accumulator`` order compare of lane 3, one       Not understood yet. In the mutated netlist it is the
-tree node stuck at 0                                   node over key bits 10 and 11 of one compare. The fold
-                                                       patches at the end of the ``boundary`` set step every
-                                                       key through those bits in both directions, four times
-                                                       so that one copy rides lane 3, and the bound reaches
-                                                       the survivor header beat. The run still misses it
-``pcu_header_in`` same-cycle term of ``hw_valid``      The header bank write moves one cycle later and only the
-stuck at 0                                             timing of ``hdr_ready`` changes. The interface states no
-                                                       header rate that a run could hold it to
-``pcu_store`` pending-write match for the next         Design review row 13, see Limits
-entry stuck at 0
-=====================================================  ==========================================================
+``pcu_bound_lane`` ``fold_bypass`` of lane 0 stuck at     Without a bypass the lane register still holds the slot's
+1 (control draw)                                          value, because only that lane writes the slot
+``pcu_point_store`` reset of lane 0's ``sent`` flag       During reset no lane holds a point, so ``pw_valid`` is low
+stuck at 0                                                and the flag clears on the next edge either way, well
+within the reset's minimum of 8 cycles
+``pcu_accumulator`` order compare of lane 3, one          Not understood yet. In the mutated netlist it is the
+tree node stuck at 0                                      node over key bits 10 and 11 of one compare. The fold
+patches at the end of the ``boundary`` set step every
+key through those bits in both directions, four times
+so that one copy rides lane 3, and the bound reaches
+the survivor header beat. The run still misses it
+``pcu_header_in`` same-cycle term of ``hw_valid``         The header bank write moves one cycle later and only the
+stuck at 0                                                timing of ``hdr_ready`` changes. The interface states no
+header rate that a run could hold it to
+========================================================  ==========================================================
 
 The six branches that no run reaches are a header count below 3 or above 16, an 18th point on
 one lane, a term of a three-term sum whose pending increment carries out of its significand
