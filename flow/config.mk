@@ -74,10 +74,9 @@ export MAX_ROUTING_LAYER = M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/supplies.tcl
-# Repair at global route takes the worst endpoints only. At 100% it was still at work after
-# 70 minutes in run 08, its slack stalled at -73 ps.
-export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/grt_pre.tcl
-export PCU_GRT_TNS_END_PERCENT = 5
+# No repair after global routing. In run 08 its setup pass stalled at -70 ps and its hold pass
+# took 8 minutes for 300 of 2,184 endpoints, so repair belongs after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
