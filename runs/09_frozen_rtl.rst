@@ -45,5 +45,19 @@ tree, at the same head gate.
    tns max -39374.07
    wns max -227.12
 
-Not run: repair after the tree, routing and sign-off. The run was made to judge the RTL before
+The tree was then built again with the flow's new defaults (setup and hold repair after the
+tree). The setup pass, over all 856 failing endpoints, had reached -80.4 ps (TNS -10.3 ns) at
+iteration 1,290 when it was stopped to leave the machine to run 08's detailed routing, so its
+final figure and its run time are not known.
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -227.125 |   -16045.2 |   -39374.1 |    856 | store.header_queue.head_gate...
+    1290* |      19 |     561 |      124 |      4 |   105 |    +0.0% |  -80.390 |   -10291.2 |   -19932.5 |    856 | front.cone_test.s4_s_significand...
+
+.. image:: 09_frozen_rtl.png
+   :width: 600
+
+The picture is the tree database before repair. Not run: a finished repair after the tree,
+routing and sign-off. The run was made to judge the RTL before
 freeze, and its outline (320.976 x 314.820 um) is the one now fixed in the flow.

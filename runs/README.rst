@@ -16,9 +16,14 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `05 <05_first_full_pass.rst>`_     global route     -1,017.7  -338.7       not read       0         none  22,005
 `06 <06_placement_repair.rst>`_    place, repaired  -6.8      -0.06        +0.1, ideal    592       none  20,952
 `07 <07_final_rtl.rst>`_           clock tree       -2.6      -0.008       0.0, ideal     343       none  20,622
+`08 <08_first_routed.rst>`_        detail route     -1,021.5  -93.4        -158.4         0         none  not read
+`09 <09_frozen_rtl.rst>`_          clock tree       -227.1    -39.4        -157.7         not run   none  not read
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
-No run has finished detailed routing yet, so there is no DRC count. Runs 03, 04 and 06 were
+No run has finished detailed routing yet, so there is no DRC count. Run 08 was stopped in
+its second round of detailed routing (71,253 router violations after the first). Its timing
+is read after the tree and its hold repair, with propagated clocks, and its hold figure is the
+repair's own worst slack. Run 09's figures are read after the tree with no repair. Runs 03, 04 and 06 were
 routed globally for the congestion estimate only (five rounds). Run 05 was routed globally in
 full, and its timing is read after the clock tree with propagated clocks and no repair; its
 detailed routing ran out of memory. Runs 06 and 07 give placement timing after repair at ideal
