@@ -14,6 +14,20 @@ proc scan_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Index of the {name point} pair nearest to a point
+proc scan_nearest {pairs here} {
+  set best 0
+  set best_distance [scan_distance $here [lindex $pairs 0 1]]
+  for {set index 1} {$index < [llength $pairs]} {incr index} {
+    set distance [scan_distance $here [lindex $pairs $index 1]]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Nearest neighbour from the given point; returns the flops in visiting order
 proc scan_walk {flops start} {
   set left {}
@@ -23,15 +37,7 @@ proc scan_walk {flops start} {
   set order {}
   set here $start
   while {[llength $left]} {
-    set best 0
-    set best_distance [scan_distance $here [lindex $left 0 1]]
-    for {set index 1} {$index < [llength $left]} {incr index} {
-      set distance [scan_distance $here [lindex $left $index 1]]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-    }
+    set best [scan_nearest $left $here]
     lassign [lindex $left $best] flop here
     lappend order $flop
     set left [lreplace $left $best $best]
@@ -93,15 +99,7 @@ foreach chain $chains {
   set here [[lindex [dict get $chain_flops $index] 0] getLocation]
   set order $heads
   while {[llength $centroids]} {
-    set best 0
-    set best_distance [scan_distance $here [lindex $centroids 0 1]]
-    for {set position 1} {$position < [llength $centroids]} {incr position} {
-      set distance [scan_distance $here [lindex $centroids $position 1]]
-      if {$distance < $best_distance} {
-        set best $position
-        set best_distance $distance
-      }
-    }
+    set best [scan_nearest $centroids $here]
     set leaf [lindex $centroids $best 0]
     set centroids [lreplace $centroids $best $best]
     set walked [scan_walk [dict get $leaves $leaf] $here]
