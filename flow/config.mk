@@ -60,9 +60,10 @@ export PCU_GATE_SINKS = 32
 # Repair waits for the constraints that count from the built tree (flow/cts_post.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Extra arguments of the repair after the tree; "none" skips it. Run 08 repaired hold only
-# (-hold), with the chains left as stitched (PCU_SCAN_REORDER=0).
-export PCU_CTS_REPAIR ?=
+# Extra arguments of the repair after the tree; "none" skips it. On the frozen RTL the setup
+# pass reached -81 ps in 350 moves and then circled between -72 and -80 ps for 950 more, so it
+# is cut off at 400 and hold repair follows.
+export PCU_CTS_REPAIR ?= -max_iterations 400
 # Relink the scan chains by clock leaf after the tree (flow/scan_reorder.tcl).
 export PCU_SCAN_REORDER ?= 1
 # Flat sign-off reads hold a few ps worse than the flow.
@@ -78,6 +79,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 # No repair after global routing. In run 08 its setup pass stalled at -70 ps and its hold pass
 # took 8 minutes for 300 of 2,184 endpoints, so repair belongs after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+# A round of detailed routing takes 35 to 50 minutes at this size, so the router stops after
+# four and the violations left are counted at sign-off. Antenna repair after detailed routing
+# would route again in full, so the diodes come from the repair after global routing only.
+export DETAILED_ROUTE_END_ITERATION ?= 4
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
