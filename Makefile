@@ -65,7 +65,7 @@ signoff: flow-final
 PROJECT_CHECKS := reset-sim slvt-share scan-shift final-floorplan
 signoff-run:
 	@failed=""; \
-	signoff run $(CONFIG) --out $(OUT)/full || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(PCU_THREADS) --record --out $(OUT)/full || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -1,5 +1,7 @@
 include = ["signoff/cascavel_pcu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# Extraction, flat timing and the decks run long at 160,000 cells.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/cascavel_pcu/base/1_2_yosys.v"
