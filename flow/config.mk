@@ -85,6 +85,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION ?= 4
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(PCU_ROOT)/flow/final_pre.tcl
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 export PCU_SLOT_CELLS = front.accumulator.g_slot*bound_q*
