@@ -459,8 +459,7 @@ module pcu_tb;
   // POINT DRIVER
   // A patch starts only in a beat that also carries its point 0, so that patches that start in one
   // beat sit on the lanes in patch order.
-  function automatic bit may_start(input int k, input bit all_free);
-    int n = next_start;
+  function automatic bit may_start(input int k, input int n, input bit all_free);
     if (points_hold || n >= stream_length) return 0;
     if (n >= 8 && headers_accepted <= n - 8) return 0;
     if (n >= 64 && patch_accepted[n - 64] < patch_points[n - 64]) return 0;
@@ -474,13 +473,20 @@ module pcu_tb;
     bit started;
     int n;
     for (int k = 0; k < 4; k++) if (lane_patch[k] >= 0) all_free = 0;
+
+    // Lanes in step start a whole group of four or wait, except at the end of the stream. A
+    // group cut short by the n-8 rule would shift every later patch to another lane.
+    if (lane_pattern == LANES_IN_STEP && all_free)
+      for (int k = 0; k < 4; k++)
+        if (next_start + k < stream_length && !may_start(k, next_start + k, 1)) all_free = 0;
+
     pt_data = random_beat();
     pt_lane_valid = 0;
     pt_lane_last = 4'($urandom);
     for (int k = 0; k < 4; k++) begin
       beat_patch[k] = -1;
       started = 0;
-      if (lane_patch[k] < 0 && may_start(k, all_free)) begin
+      if (lane_patch[k] < 0 && may_start(k, next_start, all_free)) begin
         lane_patch[k] = next_start;
         lane_point[k] = 0;
         next_start++;
