@@ -128,13 +128,14 @@ Mutants and coverage
 --------------------
 
 The figures below come from one run of ``signoff run signoff/cascavel_pcu.toml --only
-lock,design,bench,mutants,coverage``, the CI trial of commit 97213c7 on the frozen RTL. All
-twelve runs take about 2 s together in a local Verilator build.
+lock,design,bench,mutants,coverage`` on commit 00e881f, the frozen RTL with the testbench that
+starts lanes in step as whole groups. All twelve runs take about 2.2 s together in a local
+Verilator build.
 
 ======================  ===============  ===
 Figure                  Result           Bar
 ======================  ===============  ===
-Mutants, all modules    22 of 30 caught  26
+Mutants, all modules    23 of 30 caught  26
 Mutants, control logic  19 of 20 caught  14
 RTL lines               99.9%            90%
 RTL branches            98.8%            90%
@@ -142,51 +143,71 @@ RTL branches            98.8%            90%
 
 The mutant draw of the sign-off command gives 30 mutants over all modules and 20 in control
 logic, and its proof settled one more in each as equivalent: the ``huge`` term of the rounding
-of plane sum 5, and ``pop`` in the header queue's own copy of ``second_valid``. The near-boundary pairs of the ``counts`` run catch most of the arithmetic mutants. The
-far-plane records at the end of the ``boundary`` set catch a sticky bit of the far-path
-alignment of plane sum 4 that is set whenever the shift is at most 24. On an RTL copy with that
-fault the ``counts`` run fails at the first of those records.
+of plane sum 5, and ``pop`` in the header queue's own copy of ``second_valid``. The near-boundary
+pairs of the ``counts`` run catch most of the arithmetic mutants. The far-plane records at the
+end of the ``boundary`` set catch a sticky bit of the far-path alignment of plane sum 4 that is
+set whenever the shift is at most 24. On an RTL copy with that fault the ``counts`` run fails at
+the first of those records.
 
-The mutants that no run catches are listed below. The reasons in the first seven rows were
-worked out from the RTL, and for the accumulator reset an RTL copy with the copy tied low
-passed all twelve runs. The proof of the sign-off command did not settle any of them.
+The order compare of lane 3 was a survivor until the point driver started lanes in step as
+whole groups of four. The mutated node is the OR over key bits 11 and 10 in the first level of
+the x_min compare, stuck at 0. It decides only when bits 15 to 12 of the stored and the new key
+are equal and the stored key is higher in bit 11 or 10, so the x_min of the patch is then not
+lowered. Real geometry almost never gives such a pair, but the fold patches at the end of the
+``boundary`` set do. The driver used to start a short group whenever the n-8 header rule held
+back a later lane, and every later patch then moved to another lane, so no copy of those
+patches rode lane 3. Now a group waits until all four of its patches may start, except at the
+end of the stream, and patch n of a pass in step rides lane n mod 4. On an RTL copy with the
+mutation the ``counts`` run fails at boundary case 403 (x_min b3ff where b423 is expected).
+
+The mutants that no run catches are listed below. The reasons were worked out from the RTL,
+and for the accumulator reset an RTL copy with the copy tied low passed all twelve runs. The
+proof of the sign-off command did not settle any of them.
 
 ========================================================  ==========================================================
 Mutant                                                    Why no run catches it
 ========================================================  ==========================================================
 ``pcu_reset_copies`` copy 7 of the front stuck at 0       Copy 7 resets only the accumulator, whose reset clears
 (accumulator reset)                                       state that is always written again before it is read.
-The first fold of a patch takes its point whole, and the
-lane registers are read only after a take or fold of
-the same lane. ``result_valid`` follows ``fold``, which
-the lane clears in its own first reset cycle, so it
-falls one cycle later and writes a slot that the next
-patch overwrites
+                                                          The first fold of a patch takes its point whole, and the
+                                                          lane registers are read only after a take or fold of
+                                                          the same lane. ``result_valid`` follows ``fold``, which
+                                                          the lane clears in its own first reset cycle, so it
+                                                          falls one cycle later and writes a slot that the next
+                                                          patch overwrites
 ``pcu_verdict`` ``rst`` stuck at 1 in the enable of       The first carry stage is then loaded in every cycle.
 the first carry stage                                     The second stage takes it only in the cycle after an
-issue, when it still holds the issued bound, so only
-the clock activity changes and no output can
+                                                          issue, when it still holds the issued bound, so only
+                                                          the clock activity changes and no output can
 ``pcu_fp_sum3_finish`` tiny flag stuck at 0, in the       The squares are zero or at least 2^-126 and add without
 squared length                                            cancelling, so the sum is never tiny
 ``pcu_reg_bridge`` ``!reg_ack`` stuck at 1 in the         While ``reg_ack`` is high the acknowledge stays high and
 read data load                                            the read value cannot change, so the reload writes the
-same value
+                                                          same value
 ``pcu_throttle`` bit 2 of the patch difference in         The age test reads only bit 6 of the difference
 ``header_ahead``
 ``pcu_bound_lane`` ``fold_bypass`` of lane 0 stuck at     Without a bypass the lane register still holds the slot's
 1 (control draw)                                          value, because only that lane writes the slot
-``pcu_point_store`` reset of lane 0's ``sent`` flag       During reset no lane holds a point, so ``pw_valid`` is low
-stuck at 0                                                and the flag clears on the next edge either way, well
-within the reset's minimum of 8 cycles
-``pcu_accumulator`` order compare of lane 3, one          Not understood yet. In the mutated netlist it is the
-tree node stuck at 0                                      node over key bits 10 and 11 of one compare. The fold
-patches at the end of the ``boundary`` set step every
-key through those bits in both directions, four times
-so that one copy rides lane 3, and the bound reaches
-the survivor header beat. The run still misses it
-``pcu_header_in`` same-cycle term of ``hw_valid``         The header bank write moves one cycle later and only the
-stuck at 0                                                timing of ``hdr_ready`` changes. The interface states no
-header rate that a run could hold it to
+``pcu_point_store`` reset of lane 0's ``sent`` flag       The flag can differ only in the second reset cycle, after
+stuck at 0                                                a pair word taken in the first, while the lane still
+                                                          held its beat. In that cycle it reaches the lane queue,
+                                                          which takes no word in reset, the pending-write check of
+                                                          the reissue unit, which is in reset too, and the
+                                                          rotation table, which has no reset. That entry's
+                                                          rotation is then written with its patch's value, and
+                                                          the first pair word of the next patch in the entry
+                                                          writes it again before the reissue unit can read it.
+                                                          From the third reset cycle on the flag is low either
+                                                          way, so no reset timing shows it at the ports
+``pcu_header_in`` same-cycle term of ``hw_valid``         The header bank write moves one cycle later, so each
+stuck at 0                                                header holds its skid entry a cycle longer. Worked
+                                                          through the RTL, the port then takes at most one header
+                                                          every second cycle instead of one a cycle. Neither the
+                                                          interface specification nor the requirements give a
+                                                          header rate or a ``hdr_ready`` timing outside reset,
+                                                          and 16-point patches need one header every four cycles,
+                                                          which every traffic class still reaches, so no check
+                                                          holds the port to more
 ========================================================  ==========================================================
 
 The six branches that no run reaches are a header count below 3 or above 16, an 18th point on
