@@ -79,9 +79,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 # No repair after global routing. In run 08 its setup pass stalled at -70 ps and its hold pass
 # took 8 minutes for 300 of 2,184 endpoints, so repair belongs after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-# A round of detailed routing takes 35 to 50 minutes at this size, so the router stops after
-# four and the violations left are counted at sign-off. Antenna repair after detailed routing
-# would route again in full, so the diodes come from the repair after global routing only.
+# A full round of detailed routing takes 35 to 50 minutes at this size, so the router stops
+# after its fifth round (end iteration 4) and the violations left are counted at sign-off.
+# Antenna repair after detailed routing would route again in full, so the diodes come from the
+# repair after global routing only.
 export DETAILED_ROUTE_END_ITERATION ?= 4
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 

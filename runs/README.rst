@@ -18,9 +18,12 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `07 <07_final_rtl.rst>`_           clock tree       -2.6      -0.008       0.0, ideal     343       none  20,622
 `08 <08_first_routed.rst>`_        detail route     -1,021.5  -93.4        -158.4         0         none  not read
 `09 <09_frozen_rtl.rst>`_          clock tree       -227.1    -39.4        -157.7         not run   none  not read
+`10 <10_first_gds.rst>`_           GDS, sign-off    -899.6    -321         -277.7         0         2     22,587
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
-No run has finished detailed routing yet, so there is no DRC count. Run 08 was stopped in
+Run 10 is the first run to reach GDS. Its timing and DRC figures are the sign-off command's, with
+extracted wires, and its DRC column counts the deck's markers on the windows it sampled (the
+router left 68 violations of its own). Run 08 was stopped in
 its second round of detailed routing (71,253 router violations after the first). Its timing
 is read after the tree and its hold repair, with propagated clocks, and its hold figure is the
 repair's own worst slack. Run 09's figures are read after the tree with no repair. Runs 03, 04 and 06 were

@@ -13,12 +13,11 @@ headers, and an L-shaped outline whose northeast notch takes the tessellator's f
 ## Status
 
 **Not signed off.** RTL freeze is declared on the RTL of run 09 (merged as 110ceba), and the
-outline is fixed from its synthesis. The first full pass (run 08) took the previous RTL
-(eafd73a) through the tree, global routing and two rounds of detailed routing, and was stopped
-before routing finished, so there is no GDS and no whole `signoff` run on a final layout yet.
-Figures below come from the runs in `runs/`: run 08 (commit 5ec8313, RTL of eafd73a), run 09
-(the frozen RTL through the tree, with the flow of d530be5) and the CI trial at commit 97213c7
-(bench, coverage and mutants on the frozen RTL). Every open item is listed in `signoff/pending`.
+outline is fixed from its synthesis. Run 10 took the frozen RTL to a routed, filled GDS with
+`make signoff` on a clean clone and made the first whole `signoff run` in both modes, which
+ends open. Figures below come from the runs in `runs/`: run 10 (flow of aa89e44, sign-off run
+at fa2fc9e), run 09 (the frozen RTL through the tree) and the CI trial at commit fa2fc9e (bench,
+coverage and mutants). Every open item is listed in `signoff/pending`.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model with
@@ -26,41 +25,39 @@ Closed:
 - RTL freeze. The frozen RTL moves the header and pair writes one cycle after their
   handshakes and takes every clock-gate enable from flops. All twelve testbench runs pass, the
   workload among them with its three figures, and coverage is 99.9% of lines and 98.8% of
-  branches in CI (CI trial, 97213c7).
+  branches in CI (CI trial, fa2fc9e).
 - Outline at freeze, at 46% utilization of the L (run 09's synthesis, 149,405 cells): bounding
   box 320.976 x 314.820 um, notch x >= 192.240 um and y >= 172.800 um. The flow takes it as
-  given (`PCU_OUTLINE`); it is not in the sign-off limits yet.
-- Timing after the tree on the frozen RTL, before repair: WNS -227.1 ps, TNS -39.4 ns, with 13
-  gate-enable endpoints failing against 234 on the previous RTL (runs 09 and 07).
+  given (`PCU_OUTLINE`); it is not in the sign-off limits yet. The final database fills 46.9%.
+- First full pass (run 10): repair after the tree at both corners (setup -74.1 ps, 5,903 hold
+  buffers), global routing without overflow, five rounds of detailed routing (68 router
+  violations left, no antenna violation), fill, GDS and the whole sign-off run. Grid, power,
+  parasitics, corners, crossings, equivalence of the synthesized netlist, gate-level
+  simulation, bench and coverage pass in it.
 - Scan: every flop is a scan flop, stitched by location into eight chains before the tree and
-  relinked by clock leaf after it, which cuts the scan inputs that miss hold before repair from
-  2,562 to 676. The floorplan check follows every chain from `scan_in` to `scan_out`.
+  relinked by clock leaf after it. The floorplan check follows every chain from `scan_in` to
+  `scan_out`.
 - The project's own checks, each seen to fail on a damaged input: four-state reset simulation
-  in Icarus (passes), floorplan and scan check (passes on CI's placement and on the relinked
-  tree), SLVT share (12.9%, run 07) and scan shift simulation (passed on a stitched placed
-  netlist; the final netlist does not exist yet).
+  in Icarus, floorplan and scan check, SLVT share and scan shift simulation (see run 10 for
+  their results on the final netlist).
 
 Open:
-- Detailed routing of the whole block. Under glibc's allocator it was killed at 40 GB (run 05),
-  so the flow routes under jemalloc. Run 08's first round took 35.6 minutes at 12 threads,
-  peaked at 46.9 GB on a 47 GB machine and left 71,253 violations, mostly on M2. A 32 GB swap
-  file was added during the run to keep the router alive; the flow itself does not set one up.
-  The cell count (about three times the plan's 50,000) and the 14,720 hold buffers of run 08's
-  tree add to both the memory and the congestion.
-- Repair after the tree: on the frozen RTL the setup pass reached -80.4 ps and was stopped; no
-  run has finished it, and the flow's default (setup and hold, all endpoints) is untimed. The
-  repair after global routing is off, because there it stalled at -70 ps (run 08).
+- Timing on the routed block (run 10, sign-off's figures): setup -899.6 ps at SS from the west
+  strip's `front.header_in.take_copy[14]` into the cone test, hold -277.7 ps at FF, shift-mode
+  hold -469.4 ps from `scan_en`, a pulse-width miss on that flop's clock pin, and 1,648 pins
+  over the slew limit. No repair after routing or ECO has been run, and the setup pass after
+  the tree is cut off at 400 moves.
+- Layout: 7 shorts left by detailed routing (LVS), two `M7 may not bend` markers at the notch
+  edge (DRC, on the windows the deck sampled). Detailed routing needs about 46 GB and a swap
+  file on this 47 GB machine; the flow does not set one up.
+- RTL comparison of the final netlist: 8,288 registers and 2,116 SRAM inputs differ, with
+  about 160 registers on each side unmatched. The cause is not found yet.
 - Clock skew: flops in the west strip, which the tree reaches across the SRAM column, see the
-  clock up to 190 ps (FF) after their neighbours, and end the worst hold misses. The SRAM
-  clock pins stay on the tree builder's macro tree, not on the register tree, because hanging
-  them on register-tree nets put them about 250 ps ahead of the flops (run 08 record).
-- Mutants: 22 of 30 over all modules on the frozen RTL against 26 needed. The survivors and the
-  reasons argued for them are in `doc/verification.rst`; one (a node of lane 3's slot compare)
-  is not understood yet.
-- No whole `signoff` run on a final layout: fill, GDS, extraction, timing at both corners on
-  extracted wires, power, IR drop, DRC, LVS, the RTL comparison and the shift simulation on the
-  final netlist all wait on a routed database. The SRAM view is typical only, so every figure
-  through an SRAM is an estimate.
+  clock well after their neighbours and end the worst setup, hold and pulse-width misses. The
+  SRAM clock pins stay on the tree builder's macro tree, not on the register tree, because
+  hanging them on register-tree nets put them about 250 ps ahead of the flops (run 08 record).
+- Mutants: 23 of 30 over all modules against 26 needed. The survivors and the reasons argued
+  for them are in `doc/verification.rst`.
 - Weaknesses found and not settled: no run or proof shows that the throttle cannot stop both
   ports for good (an intermediate RTL did), and the unit check runs the cone test with its
   early enable off while the block uses it on.
@@ -69,23 +66,23 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -2.6 ps at placement, ideal clocks (run 07); -227.1 ps after the tree before repair on the frozen RTL | runs 07, 09 |
-| Placed cells | about 50,000 | 146,987 (no taps) on the previous RTL, 14,720 hold buffers more after the tree | runs 07, 08 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -899.6 ps on the routed block (2,495 endpoints); -74.1 ps after the tree's repair with placement wires | run 10 |
+| Placed cells | about 50,000 | 162,569 standard cells besides taps and fill, 5,903 of them hold buffers | run 10 |
 | Synthesized cells | at most 150,000 (size bar) | 149,405 | run 09 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
-| Utilization of the L | 46% | 46.0% expected at the frozen outline | run 09 |
+| Utilization of the L | 46% | 46.9% in the final database | run 10 |
 | Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +163.1 ps, previous RTL | run 07 |
-| Global route overflow | none | 0 | run 08 |
-| Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 | CI trial, 97213c7 |
-| Cycles per 16-point patch, all survive | at most 5.0 | 5.0 | CI trial, 97213c7 |
-| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every run | CI trial, 97213c7 |
-| Hold at SS and FF | no violation | -158.4 ps after the tree's hold repair (14,720 buffers), previous RTL | run 08 |
+| Global route overflow | none | 0 | run 10 |
+| Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 | CI trial, fa2fc9e |
+| Cycles per 16-point patch, all survive | at most 5.0 | 5.0 | CI trial, fa2fc9e |
+| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every run | CI trial, fa2fc9e |
+| Hold at SS and FF | no violation | -277.7 ps at FF on the routed block (2,012 endpoints); -469.4 ps in shift mode from `scan_en` | run 10 |
 | SLVT share | at most 32% of cells | 12.9%, previous RTL | run 07 |
 | Static IR drop | within 3% per rail | not measured (no routed database) | |
-| Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 08 |
-| Mutants caught | 26 of 30 | 22 of 30 | CI trial, 97213c7 |
-| Coverage, lines and branches | 90% | 99.9%, 98.8% | CI trial, 97213c7 |
+| Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
+| Mutants caught | 26 of 30 | 23 of 30 | CI trial, fa2fc9e; run 10 |
+| Coverage, lines and branches | 90% | 99.9%, 98.8% | CI trial, fa2fc9e |
 
 ## Layout of the repository
 
