@@ -7,7 +7,9 @@ project's own checks. It was made with ``make signoff PCU_THREADS=14`` on a clea
 clone started at commit 83446fc, and took 4c20f25 (the sign-off command line of
 ``make signoff``) before the sign-off run, aa89e44 (the final report hook) before the final
 stage, and fa2fc9e (the testbench's lane groups) before the sign-off run; none of those touch a
-stage ahead of the one where it came in. Its build folder was seeded with run 09's, whose
+stage ahead of the one where it came in. The comment on the router's rounds in the ROUTING
+settings was corrected afterwards (52dbdef), and the build's routing stamp was rewritten to
+match, since only comment lines changed. Its build folder was seeded with run 09's, whose
 synthesis, floorplan and placement have the same inputs by content, so the flow started at the
 clock tree.
 
@@ -147,11 +149,29 @@ and on). Synthesis already gives 36 flops such generated names (``1_2_yosys.v``)
 unmatched registers explain all 8,288 differing registers is not settled, since the
 synthesized netlist passes equivalence against the same RTL.
 
-SIGNOFF_TAIL
+The project's own checks ran on the same final database and netlist (``make reset-sim
+slvt-share final-floorplan scan-shift`` in the clone, beside the sign-off run, as ``make
+signoff`` runs them after it):
+
+.. code-block:: text
+
+   reset_sim: pass, every control output is known after both resets of 8 cycles
+   slvt_share: pass, 12.4 % SLVT (20,109 of 162,569 cells), limit 32 %
+   utilization  46.9 % of the L (22587 um2 cells, 15561 um2 SRAMs, 81398 um2 core)
+   check_floorplan: pass
+   scan_shift: pass, 8 chains of 2584, 2583, 2584, 2584, 2584, 2583, 2584, 81 flops shift 64 bits each
+
+The flow's own report on the final database (``make flow-reports PCU_REPORT_STAGE=6_final``,
+placement wires) gives the slot file as 1,548 registers in 564 um2, with +105.8 ps of slack on
+its update loop at SS.
 
 Not run or not settled
 ----------------------
 
+- The whole run had not ended when the work landed. Its timing audits at SS (one a mode, one
+  thread each) had run for over 40 minutes, so routing, IR drop, clocks, sdc, constrained,
+  exceptions, levels, goals, faults and record were not reported, and ``runs/signoff.csv`` was
+  not written.
 - No repair after routing and no ECO on the routed database, so setup and hold are those of
   the tree with routed parasitics.
 - The skew between the register tree's west-strip leaves and the gated branches is understood

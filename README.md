@@ -14,8 +14,8 @@ headers, and an L-shaped outline whose northeast notch takes the tessellator's f
 
 **Not signed off.** RTL freeze is declared on the RTL of run 09 (merged as 110ceba), and the
 outline is fixed from its synthesis. Run 10 took the frozen RTL to a routed, filled GDS with
-`make signoff` on a clean clone and made the first whole `signoff run` in both modes, which
-ends open. Figures below come from the runs in `runs/`: run 10 (flow of aa89e44, sign-off run
+`make signoff` on a clean clone and started the first whole `signoff run` in both modes. That
+run had reported 24 of its checks when the work landed, and had not reached its verdict. Figures below come from the runs in `runs/`: run 10 (flow of aa89e44, sign-off run
 at fa2fc9e), run 09 (the frozen RTL through the tree) and the CI trial at commit fa2fc9e (bench,
 coverage and mutants). Every open item is listed in `signoff/pending`.
 
@@ -47,6 +47,9 @@ Open:
   hold -469.4 ps from `scan_en`, a pulse-width miss on that flop's clock pin, and 1,648 pins
   over the slew limit. No repair after routing or ECO has been run, and the setup pass after
   the tree is cut off at 400 moves.
+- Sign-off checks not reported by run 10's whole run before the work landed: routing, IR
+  drop, clocks, sdc, constrained, exceptions, levels, goals, faults and record. The flow's own
+  drop analysis read 6.42% (VDD) and 7.02% (VSS) against 3%.
 - Layout: 7 shorts left by detailed routing (LVS), two `M7 may not bend` markers at the notch
   edge (DRC, on the windows the deck sampled). Detailed routing needs about 46 GB and a swap
   file on this 47 GB machine; the flow does not set one up.
@@ -72,14 +75,14 @@ Open:
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
 | Utilization of the L | 46% | 46.9% in the final database | run 10 |
-| Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +163.1 ps, previous RTL | run 07 |
+| Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +105.8 ps (flow's estimate on the final database, placement wires) | run 10 |
 | Global route overflow | none | 0 | run 10 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 | CI trial, fa2fc9e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 | CI trial, fa2fc9e |
 | Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every run | CI trial, fa2fc9e |
 | Hold at SS and FF | no violation | -277.7 ps at FF on the routed block (2,012 endpoints); -469.4 ps in shift mode from `scan_en` | run 10 |
-| SLVT share | at most 32% of cells | 12.9%, previous RTL | run 07 |
-| Static IR drop | within 3% per rail | not measured (no routed database) | |
+| SLVT share | at most 32% of cells | 12.4% (20,109 of 162,569 cells) | run 10 |
+| Static IR drop | within 3% per rail | 6.42% VDD, 7.02% VSS in the flow's own analysis at SS; sign-off's not reported | run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
 | Mutants caught | 26 of 30 | 23 of 30 | CI trial, fa2fc9e; run 10 |
 | Coverage, lines and branches | 90% | 99.9%, 98.8% | CI trial, fa2fc9e |
