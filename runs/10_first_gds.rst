@@ -93,7 +93,8 @@ of SRAMs (46.9% of the L's 81,398 um2):
    Multi-Input combinational cell       106923   12117.13
 
 The flow's own drop analysis at SS, fed over the top straps as it is by default, read 6.42% on
-VDD and 7.02% on VSS (the specification allows 3%).
+VDD and 7.02% on VSS (the specification allows 3%). Sign-off's own drop check, fed at the
+supplies' source points, passes.
 
 Sign-off
 --------
@@ -125,6 +126,7 @@ parasitics     pass
 slack          open     setup -899.6 ps at SS, hold -277.7 ps at FF, shift hold -469.4 ps, one
                         pulse-width miss
 corners        pass
+ir             pass     static, at the 242 VDD and 222 VSS points of the power sources
 =============  =======  ==============================================================================
 
 .. code-block:: text
@@ -169,7 +171,7 @@ Not run or not settled
 ----------------------
 
 - The whole run had not ended when the work landed. Its timing audits at SS (one a mode, one
-  thread each) had run for over 40 minutes, so routing, IR drop, clocks, sdc, constrained,
+  thread each) had run for over 40 minutes, so routing, clocks, sdc, constrained,
   exceptions, levels, goals, faults and record were not reported, and ``runs/signoff.csv`` was
   not written.
 - No repair after routing and no ECO on the routed database, so setup and hold are those of
