@@ -99,8 +99,12 @@ supplies' source points, passes.
 Sign-off
 --------
 
-The whole run (``signoff run signoff/cascavel_pcu.toml -j 14 --record``, from ``make
-signoff``) read the final database and GDS in both modes. Its checks so far:
+The first whole run (``signoff run signoff/cascavel_pcu.toml -j 14 --record``, from ``make
+signoff``) had not reached its verdict when its session ended. A second whole run of the same
+final database and GDS, at ``-j 12`` from afa1c00, ended after 1 h 49 min with ``SIGNOFF FAIL``:
+19 checks pass, sdc and record fail, and eight are open. Its timing audits took about an hour
+in each mode at SS. The figures below are from that run, and ``runs/signoff.csv`` holds its 16
+main figures as the command wrote them.
 
 =============  =======  ==============================================================================
 Check          Result   What it found
@@ -109,36 +113,32 @@ size           pass
 structure      pass
 design         pass
 placement      pass
-grid           pass     the pending row from earlier runs is now removed
+grid           pass
 crossings      pass     scan inputs taken as 0 in their search
-equiv          pass     synthesized netlist against the RTL, with ``scan_en`` at 0
+equiv          pass     final netlist against the synthesized one, with ``scan_en`` at 0
 bench          pass     16 of 16
 coverage       pass
 gatesim        pass     24 of 24
 macros         pass
+power          pass     110.6 mW at TT, 61.4 mW of it in the SRAMs
+ir             pass     static, at the 242 VDD and 222 VSS points of the power sources
+parasitics     pass
+corners        pass
+constrained    pass
+exceptions     pass
+goals          pass
 lvs            open     7 shorts left by detailed routing, VDD to ``srv_data[385]`` among them
 rtl            open     8,288 of 18,336 registers and 2,116 of 2,650 SRAM inputs differ from the RTL
 mutants        open     23 of 30 over all modules (26 needed), 19 of 20 in control logic
 drc            open     two M7.AUX.3 markers (M7 may not bend) at (257.31, 172.28) um
-power          pass
+routing        open     15 of 19 items fail, 69 rule markers in all (below)
+clocks         open     port skew 118.6 ps at SS against 55.6 ps; clock pin slew 851.7 ps at TT
 electrical     open     1,648 pins over the slew limit at SS, 3 over capacitance
-parasitics     pass
 slack          open     setup -899.6 ps at SS, hold -277.7 ps at FF, shift hold -469.4 ps, one
                         pulse-width miss
-corners        pass
-ir             pass     static, at the 242 VDD and 222 VSS points of the power sources
+sdc            fail     no port entry gives the scan ports' functional budgets (see below)
+record         fail     the pending row for record had nothing left to hold
 =============  =======  ==============================================================================
-
-.. code-block:: text
-
-   fail setup/func/SS: -0.89962 ns (at least 0), front.header_in.take_copy[14]$_SDFF_PP0_/QN to front.cone_test.s1_far_small[53]$_DFF_P_/D; 2495 of 39554 endpoints miss, by 321 ns in all
-   fail hold/func/FF: -0.27769 ns (at least 0), front.cone_test.s1_big_sign[2]$_DFF_P_/QN to front.header_in.take_copy[14]$_SDFF_PP0_/SI; 2012 of 39548 endpoints miss, by 95.29 ns in all
-   fail pulse_width/func/SS: -0.36483 ns (at least 0), front.header_in.take_copy[14]$_SDFF_PP0_/CLK; 1 of 18167 endpoints miss, by 0.3648 ns in all
-   fail hold/shift/SS: -0.46935 ns (at least 0), scan_en to front.accumulator.g_lane[1].result_q[103]$_DFF_P_/SE; 2733 of 58401 endpoints miss, by 268.2 ns in all
-   fail slew/func/SS: 1648 pins over; worst _156531_/A1 1.833 ns (at most 0.32), place41614/A 1.415 ns (at most 0.32)
-   fail registers: 8288 of 18336 registers' next states differ from the RTL
-   note: 162 registers of the RTL have no partner: store.data_select[17], store.data_select[8], ...
-   note: 156 registers of the final netlist have no partner: _266188_, _266189_, _266190_, ...
 
 The worst setup, hold and pulse-width items all meet at ``front.header_in.take_copy[14]``, a
 west-strip flop. The flow read -74.1 ps after the tree's repair with placement wires, so
@@ -167,15 +167,45 @@ The flow's own report on the final database (``make flow-reports PCU_REPORT_STAG
 placement wires) gives the slot file as 1,548 registers in 564 um2, with +105.8 ps of slack on
 its update loop at SS.
 
+The routing check found no open net and no wire off the die. Its rule markers are the router's
+68 violations seen again, in two groups. 31 lie on M7 at y = 172.334 um, the notch's lower edge,
+between the supply straps and ``srv_data`` wires (17 spacing, 12 end-of-line spacing, 2 keep-out,
+and the short to VDD). The rest are on M1 to M4 in the core, around seven nets near the west edge
+and one SRAM pin.
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M7: 17 ... VDD and srv_data[273] at 203.600 172.334 um, VDD and srv_data[295] at 214.160 172.334 um ...
+   fail rules/Short/M7: 1 ... VDD and srv_data[385] at 257.310 172.303 um
+   fail port_skew/func/SS/core_clk: 0.11864 ns (at most 0.05555), front.point_in.g_entry[0].data_q[499]$_DFF_P_/CLK at 0.6899, mean 0.5713; 1073 of 2670 port registers over
+   fail slew/func/TT: 851.66 ps (at most 60), front.header_in.take_copy[14]$_SDFF_PP0_/CLK; 297 of 18167 pins over
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 4 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.555] ns against the mean clock arrival at SS)
+
+The port-skew misses are the west-strip entry registers of the header and point inputs, whose
+leaves the tree reaches across the SRAM column. The clock slew miss is the register above, on
+a level-5 net of the register tree that a wire buffer carries 131 um to the west strip. The sdc
+failure is one of configuration. The specification gives the scan ports no functional budget,
+while the functional SDC times them like the other ports of their domain. The sign-off
+configuration now lists them (555 ps for chains 0 to 6, 2.5 ns for chain 7), and the next whole
+run will show whether that closes the check.
+
+The RTL comparison's own list (``points.txt``) holds 17 registers that differ outright (the
+point store's lane 1 queue bits 256 to 258 among them), 8,271 whose cones reach a register
+without a partner, and 181 left undecided. The registers without a partner are mostly short
+counters and pointers (``bound_lane.index``, ``free_head``, ``read_pointer``, ``second_entry``)
+and the point store's ``grant`` bits. Registers of those names stand on both sides, yet the
+comparison pairs none of them (for ``bound_lane.index`` every bit of the final netlist's and
+bits 0 to 3 of the RTL's five).
+Yosys's FSM pass finds no state machine in the canonicalized RTL (``fsm_detect``), so state
+recoding by that pass is not the cause.
+
 Not run or not settled
 ----------------------
 
-- The whole run had not ended when the work landed. Its timing audits at SS (one a mode, one
-  thread each) had run for over 40 minutes, so routing, clocks, sdc, constrained,
-  exceptions, levels, goals, faults and record were not reported, and ``runs/signoff.csv`` was
-  not written.
+- The first whole run did not end. The second one ended, on the same database and GDS.
 - No repair after routing and no ECO on the routed database, so setup and hold are those of
   the tree with routed parasitics.
 - The skew between the register tree's west-strip leaves and the gated branches is understood
   only as far as the path above; the tree has not been changed.
-- The lock check was not applicable in the clone, which lies outside the project's folder.
+- The lock check was not applicable in the clone of the first run, which lies outside the
+  project's folder. It passed in the second run.

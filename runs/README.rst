@@ -21,6 +21,10 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `10 <10_first_gds.rst>`_           GDS, sign-off    -899.6    -321         -277.7         0         2     22,587
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
+``signoff.csv`` is generated: ``signoff run --record`` writes it from its whole run (run 10's
+second whole run at afa1c00), and the sign-off check ``record`` holds later whole runs to within
+2% of it.
+
 Run 10 is the first run to reach GDS. Its timing and DRC figures are the sign-off command's, with
 extracted wires, and its DRC column counts the deck's markers on the windows it sampled (the
 router left 68 violations of its own). Run 08 was stopped in

@@ -14,10 +14,11 @@ headers, and an L-shaped outline whose northeast notch takes the tessellator's f
 
 **Not signed off.** RTL freeze is declared on the RTL of run 09 (merged as 110ceba), and the
 outline is fixed from its synthesis. Run 10 took the frozen RTL to a routed, filled GDS with
-`make signoff` on a clean clone and started the first whole `signoff run` in both modes. That
-run had reported 25 of its checks when the work landed, and had not reached its verdict. Figures below come from the runs in `runs/`: run 10 (flow of aa89e44, sign-off run
-at fa2fc9e), run 09 (the frozen RTL through the tree) and the CI trial at commit fa2fc9e (bench,
-coverage and mutants). Every open item is listed in `signoff/pending`.
+`make signoff` on a clean clone, and a whole `signoff run` of that GDS in both modes ended with
+`SIGNOFF FAIL`: 19 checks pass, sdc and record fail, and eight are open. Figures below come from
+the runs in `runs/`: run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09 (the frozen
+RTL through the tree) and the CI trial at commit fa2fc9e (bench, coverage and mutants). Every
+open item is listed in `signoff/pending`.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model with
@@ -32,8 +33,8 @@ Closed:
 - First full pass (run 10): repair after the tree at both corners (setup -74.1 ps, 5,903 hold
   buffers), global routing without overflow, five rounds of detailed routing (68 router
   violations left, no antenna violation), fill, GDS and the whole sign-off run. Grid, power,
-  parasitics, corners, crossings, equivalence of the synthesized netlist, gate-level
-  simulation, bench and coverage pass in it.
+  IR drop, parasitics, corners, constraints, exceptions, goals, crossings, equivalence of the
+  final and synthesized netlists, gate-level simulation, bench and coverage pass in it.
 - Scan: every flop is a scan flop, stitched by location into eight chains before the tree and
   relinked by clock leaf after it. The floorplan check follows every chain from `scan_in` to
   `scan_out`.
@@ -47,13 +48,20 @@ Open:
   hold -469.4 ps from `scan_en`, a pulse-width miss on that flop's clock pin, and 1,648 pins
   over the slew limit. No repair after routing or ECO has been run, and the setup pass after
   the tree is cut off at 400 moves.
-- Sign-off checks not reported by run 10's whole run before the work landed: routing, clocks,
-  sdc, constrained, exceptions, levels, goals, faults and record. IR drop passed in it.
+- sdc failed in run 10's whole run because no port entry of the sign-off configuration gave the
+  scan ports' functional budgets. The configuration now lists them, and no whole run has read
+  it yet. record failed only on its pending row, which is removed, and `runs/signoff.csv` now
+  holds run 10's figures.
+- Clocks (run 10): core_clk port skew 118.6 ps at SS against 55.6 ps, from the west-strip port
+  registers, and 851.7 ps of clock slew at TT on one west-strip flop that a wire buffer feeds
+  from a level-5 net of the register tree (297 pins over 60 ps in all).
 - Layout: 7 shorts left by detailed routing (LVS), two `M7 may not bend` markers at the notch
-  edge (DRC, on the windows the deck sampled). Detailed routing needs about 46 GB and a swap
+  edge (DRC, on the windows the deck sampled), and 69 markers of the routing check, 31 of them on
+  M7 along the notch's lower edge between the supply straps and `srv_data` wires. Detailed routing needs about 46 GB and a swap
   file on this 47 GB machine; the flow does not set one up.
 - RTL comparison of the final netlist: 8,288 registers and 2,116 SRAM inputs differ, with
-  about 160 registers on each side unmatched. The cause is not found yet.
+  about 160 registers on each side unmatched. Those are mostly short counters, pointers and
+  grant bits whose names stand on both sides. The cause is not found yet.
 - Clock skew: flops in the west strip, which the tree reaches across the SRAM column, see the
   clock well after their neighbours and end the worst setup, hold and pulse-width misses. The
   SRAM clock pins stay on the tree builder's macro tree, not on the register tree, because
