@@ -47,7 +47,10 @@ Open:
   strip's `front.header_in.take_copy[14]` into the cone test, hold -277.7 ps at FF, shift-mode
   hold -469.4 ps from `scan_en`, a pulse-width miss on that flop's clock pin, and 1,648 pins
   over the slew limit. No repair after routing or ECO has been run, and the setup pass after
-  the tree is cut off at 400 moves.
+  the tree is cut off at 400 moves. The shift-mode SDC now holds `scan_en` against each
+  domain's own clock only, since the clocks are unrelated in test. The flow's STA of run 10's
+  final database with its extraction then reads 682 shift-mode hold misses at SS, none from
+  `scan_en`, where the old SDC gave 2,063 (1,381 from `scan_en`); no sign-off run has read it.
 - sdc failed in run 10's whole run because no port entry of the sign-off configuration gave the
   scan ports' functional budgets. The configuration now lists them, and no whole run has read
   it yet. record failed only on its pending row, which is removed, and `runs/signoff.csv` now
