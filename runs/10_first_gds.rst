@@ -195,7 +195,11 @@ without a partner, and 181 left undecided. The registers without a partner are m
 counters and pointers (``bound_lane.index``, ``free_head``, ``read_pointer``, ``second_entry``)
 and the point store's ``grant`` bits. Registers of those names stand on both sides, yet the
 comparison pairs none of them (for ``bound_lane.index`` every bit of the final netlist's and
-bits 0 to 3 of the RTL's five).
+bits 0 to 3 of the RTL's five). The grant bits are named differently. The RTL holds them as
+eight 4-bit words (``grant[0][0]`` to ``grant[7][3]``), and the synthesized netlist as two
+16-bit words (``grant[0][0]`` to ``grant[1][15]``), so only eight names agree and those name
+other bits. The counters and pointers that read the grants may be left unpaired for that
+reason, which is not shown yet.
 Yosys's FSM pass finds no state machine in the canonicalized RTL (``fsm_detect``), so state
 recoding by that pass is not the cause.
 
