@@ -198,8 +198,12 @@ comparison pairs none of them (for ``bound_lane.index`` every bit of the final n
 bits 0 to 3 of the RTL's five). The grant bits are named differently. The RTL holds them as
 eight 4-bit words (``grant[0][0]`` to ``grant[7][3]``), and the synthesized netlist as two
 16-bit words (``grant[0][0]`` to ``grant[1][15]``), so only eight names agree and those name
-other bits. The counters and pointers that read the grants may be left unpaired for that
-reason, which is not shown yet.
+other bits. The lane priorities (``priority_lane``) and the completion queue's cycle pipe
+(``cycle_pipe``), also arrays of short words, are renamed alike. Other registers are listed in
+the RTL under the signal that carries them in the parent (``store.data_select``,
+``front.lane_younger``) and in the netlist under their own module's name
+(``store.reissue.data_select``, ``front.point_in.lane_younger``). Whether these names explain
+every unpaired register is not shown yet.
 Yosys's FSM pass finds no state machine in the canonicalized RTL (``fsm_detect``), so state
 recoding by that pass is not the cause.
 

@@ -63,9 +63,10 @@ Open:
   M7 along the notch's lower edge between the supply straps and `srv_data` wires. Detailed routing needs about 46 GB and a swap
   file on this 47 GB machine; the flow does not set one up.
 - RTL comparison of the final netlist: 8,288 registers and 2,116 SRAM inputs differ, with
-  about 160 registers on each side unmatched. Synthesis names the point store's grant array
-  as two 16-bit words where the RTL has eight 4-bit words, so those 32 bits cannot be paired.
-  Whether that explains the unpaired counters and pointers is not shown yet.
+  about 160 registers on each side unmatched. Synthesis numbers the bits of arrays of short
+  words (the point store's grants, for one) differently from the RTL, and names some registers
+  by their own module rather than by the parent's signal. Whether that explains every unpaired
+  register is not shown yet.
 - Clock skew: flops in the west strip, which the tree reaches across the SRAM column, see the
   clock well after their neighbours and end the worst setup, hold and pulse-width misses. The
   SRAM clock pins stay on the tree builder's macro tree, not on the register tree, because
