@@ -320,7 +320,8 @@ Full scan:
 - The SDFH has only a QN output, so every stage inverts. A chain of odd length returns its
   input inverted, and the shift simulation allows for that.
 - The ``shift`` mode runs both clocks at 10 ns with ``test_mode`` at 1 and ``scan_en`` left
-  free, so that shift and capture are both timed.
+  free, so that shift and capture are both timed. The clocks are unrelated in test, so each
+  domain's flops and clock gates see ``scan_en`` against their own clock only.
 
 Floorplan
 ---------
@@ -512,6 +513,17 @@ The inside figures are the core_clk period less the outside delay and the 33 ps 
 uncertainty (derived). Setup is checked at SS, 0.63 V, 100 C with 5% OCV, and hold at SS and
 FF with 8 ps uncertainty. In the ``shift`` mode the test ports have 4.0 ns outside of a 10 ns
 period. SLVT cells are limited to 32% of the cell count.
+
+Repair after routing
+--------------------
+
+The placement estimate of a long net's delay falls far short on the routed block. Wires on the
+lower metals of this kit run at tens of ohms per micron, so a net across the die can add 500 ps.
+We therefore repair once more on the routed database, timed with its own extraction. The
+repair fixes slew and capacitance, then setup and then hold at both corners, and only new and
+resized cells move. Every net whose pins changed loses its wires and is routed again, globally
+and then in detail. A register that the tree hung on a non-leaf net far from its driver is moved
+to the nearest leaf of the same tree first.
 
 Status
 ------

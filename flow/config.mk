@@ -86,6 +86,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION ?= 4
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
+# ECO
+# Repair after routing, with the routed wires' own parasitics (flow/eco.tcl). A register clock
+# pin further than PCU_ECO_CLOCK_REACH um from its driver on a non-leaf clock net moves to the
+# nearest leaf of its tree. The router then works on the changed nets for at most
+# PCU_ECO_DRT_ITERATIONS + 1 rounds.
+export PCU_ECO_CLOCK_REACH ?= 60
+export PCU_ECO_DESIGN_ARGS ?=
+export PCU_ECO_SETUP_ARGS ?= -max_iterations 600
+export PCU_ECO_HOLD_ARGS ?=
+export PCU_ECO_DRT_ITERATIONS ?= 8
+
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(PCU_ROOT)/flow/final_pre.tcl
 

@@ -37,6 +37,7 @@ $(eval $(call settings,floorplan,FLOORPLAN|POWER))
 $(eval $(call settings,place,PLACEMENT))
 $(eval $(call settings,cts,CLOCK TREE))
 $(eval $(call settings,route,ROUTING))
+$(eval $(call settings,eco,ECO))
 
 # STAGE INPUTS
 # A fresh checkout gives every file a new date, so the scripts and sources a stage reads are
@@ -54,6 +55,8 @@ $(eval $(call inputs,place,flow/supplies.tcl))
 $(eval $(call inputs,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/gate_split.tcl flow/scan_stitch.tcl flow/scan_reorder.tcl \
 	flow/supplies.tcl constraints/func.sdc))
 $(eval $(call inputs,route,flow/supplies.tcl))
+$(eval $(call inputs,eco,flow/eco_repair.tcl))
+$(eval $(call inputs,eco_route,flow/eco_route.tcl))
 
 PCU_STAMPS = $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1) $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs
 
@@ -113,10 +116,25 @@ flow-grt: $(PCU_RESULTS)/5_1_grt.odb
 # allocator the first round grew past 40 GB and was killed; with jemalloc, which hands freed
 # pages back, the largest batch peaked at 30 GB.
 PCU_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
-$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_1_grt.odb
+$(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb
 	@test -n "$(PCU_MALLOC)" || { echo "libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
 	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) do-5_2_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_3_fillcell
+
+# ECO on the routed database: repair with the extracted wires and route the changed nets
+# globally (flow/eco_repair.tcl), then in detail (flow/eco_route.tcl). PCU_ECO=0 passes the
+# routed database on unchanged.
+PCU_ECO ?= 1
+ifeq ($(PCU_ECO),1)
+$(PCU_RESULTS)/5_4_eco.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)
+	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+
+$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_4_eco.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/eco_route.inputs
+	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+else
+$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
+endif
 
 flow-route: $(PCU_RESULTS)/5_route.odb
 
