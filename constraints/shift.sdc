@@ -47,6 +47,12 @@ set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$cfg -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
+# Each domain's registers and clock gates hold scan_en against their own clock only. The clocks
+# are unrelated in test, so an arrival counted from one clock's edge gives no hold relation to
+# the other clock's edges. Setup keeps both bounds.
+set_false_path -hold -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# As above, for the cfg_clk registers.
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # CROSSINGS
 # The clocks stay asynchronous in test. Capture across them is bounded as in functional mode,
