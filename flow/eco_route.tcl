@@ -5,6 +5,20 @@ proc env_or {name value} {
 load_design 5_4_eco.odb 5_4_eco.sdc
 set reports $::env(REPORTS_DIR)/pcu_5_4_eco
 
+# WIRES
+# With the old wires kept, the router skips every net that has them in its first three rounds
+# and checks the rest against them. On this block that first round had counted 2,656,458
+# violations at 20%, so every signal wire goes and the router starts again from the guides,
+# which the unchanged nets keep from the first global routing.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "ECO: wires of $cleared nets removed"
+
 # DETAILED ROUTING
 set drt_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1 \
   -droute_end_iter [env_or PCU_ECO_DRT_ITERATIONS 8]]
