@@ -16,9 +16,10 @@ headers, and an L-shaped outline whose northeast notch takes the tessellator's f
 outline is fixed from its synthesis. Run 10 took the frozen RTL to a routed, filled GDS with
 `make signoff` on a clean clone, and a whole `signoff run` of that GDS in both modes ended with
 `SIGNOFF FAIL`: 19 checks pass, sdc and record fail, and eight are open. Figures below come from
-the runs in `runs/`: run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09 (the frozen
-RTL through the tree) and the CI trial at commit fa2fc9e (bench, coverage and mutants). Every
-open item is listed in `signoff/pending`.
+the runs in `runs/`: run 11 (the repair on the routed database, flow of c73c529), run 10 (flow
+of aa89e44, whole sign-off run at afa1c00), run 09 (the frozen RTL through the tree) and the CI
+trial at commit fa2fc9e (bench, coverage and mutants). Every open item is listed in
+`signoff/pending`; its rows still give run 10's figures, since no sign-off run has read run 11.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model with
@@ -46,8 +47,13 @@ Open:
 - Timing on the routed block (run 10, sign-off's figures): setup -899.6 ps at SS from the west
   strip's `front.header_in.take_copy[14]` into the cone test, hold -277.7 ps at FF, shift-mode
   hold -469.4 ps from `scan_en`, a pulse-width miss on that flop's clock pin, and 1,648 pins
-  over the slew limit. No repair after routing or ECO has been run, and the setup pass after
-  the tree is cut off at 400 moves. The shift-mode SDC now holds `scan_en` against each
+  over the slew limit. The setup pass after the tree is cut off at 400 moves.
+- Repair on the routed database (run 11, `flow/eco_repair.tcl`, now part of `make signoff`):
+  timed with run 10's extraction, it took setup at SS from -899.6 to -230.0 ps (302 endpoints
+  left) and hold at FF from -278.2 to +7.5 ps with 3,000 hold buffers, with placement estimates
+  on the nets it changed. The block is then routed again in detail from the guides
+  (`flow/eco_route.tcl`). That routing had not ended when the work landed (see run 11), so no
+  final database, GDS or sign-off run of the repaired block exists yet. The shift-mode SDC now holds `scan_en` against each
   domain's own clock only, since the clocks are unrelated in test. The flow's STA of run 10's
   final database with its extraction then reads 682 shift-mode hold misses at SS, none from
   `scan_en`, where the old SDC gave 2,063 (1,381 from `scan_en`); no sign-off run has read it.
@@ -81,7 +87,7 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -899.6 ps on the routed block (2,495 endpoints); -74.1 ps after the tree's repair with placement wires | run 10 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -899.6 ps on the routed block (2,495 endpoints); -74.1 ps after the tree's repair with placement wires; -230.0 ps after the repair on the routed database, before routing again | run 10, run 11 |
 | Placed cells | about 50,000 | 162,569 standard cells besides taps and fill, 5,903 of them hold buffers | run 10 |
 | Synthesized cells | at most 150,000 (size bar) | 149,405 | run 09 |
 | SRAMs | ten 64x256 | ten | RTL |
