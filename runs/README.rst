@@ -19,7 +19,7 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `08 <08_first_routed.rst>`_        detail route     -1,021.5  -93.4        -158.4         0         none  not read
 `09 <09_frozen_rtl.rst>`_          clock tree       -227.1    -39.4        -157.7         not run   none  not read
 `10 <10_first_gds.rst>`_           GDS, sign-off    -899.6    -321         -277.7         0         2     22,587
-`11 <11_routed_eco.rst>`_          repair, routing  -230.0    -11.5        +7.5           not run   none  not read
+`11 <11_routed_eco.rst>`_          repair, routing  -230.0    -11.5        +7.5           not read  none  not read
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
 Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
