@@ -521,9 +521,9 @@ The placement estimate of a long net's delay falls far short on the routed block
 lower metals of this kit run at tens of ohms per micron, so a net across the die can add 500 ps.
 We therefore repair once more on the routed database, timed with its own extraction. The
 repair fixes slew and capacitance, then setup and then hold at both corners, and only new and
-resized cells move. Every net whose pins changed is routed again globally. The detailed router
-then routes the whole block again from the guides, because with the old wires kept its first
-round found millions of violations (run 11). A register that the tree hung on a non-leaf net far
+resized cells move. The whole block is then routed again, globally and in detail, because with
+the old wires kept the detailed router's first round found millions of violations, and the
+incremental global routing left new nets without guides (run 11). A register that the tree hung on a non-leaf net far
 from its driver is moved to the nearest leaf of the same tree first.
 
 Status

@@ -89,7 +89,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 # ECO
 # Repair after routing, with the routed wires' own parasitics (flow/eco.tcl). A register clock
 # pin further than PCU_ECO_CLOCK_REACH um from its driver on a non-leaf clock net moves to the
-# nearest leaf of its tree. The router then works on the changed nets for at most
+# nearest leaf of its tree. The block is then routed again, in detail for at most
 # PCU_ECO_DRT_ITERATIONS + 1 rounds.
 export PCU_ECO_CLOCK_REACH ?= 60
 export PCU_ECO_DESIGN_ARGS ?=

@@ -162,29 +162,15 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
-# NETS TO ROUTE AGAIN
-# The global router follows the nets that change while it is in incremental mode. It is not
-# in that mode during the repair, whose own incremental estimates stopped with GRT-0703 on
-# this database, so each changed net is touched once (one pin taken off and put back) to mark
-# it for the router.
-global_route -start_incremental
-set rerouted 0
+# NETS CHANGED
+set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {[info exists before($name)] && $before($name) eq [net_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr rerouted
+  incr changed
 }
-puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+puts "ECO: $changed nets changed"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

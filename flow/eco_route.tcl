@@ -5,11 +5,10 @@ proc env_or {name value} {
 load_design 5_4_eco.odb 5_4_eco.sdc
 set reports $::env(REPORTS_DIR)/pcu_5_4_eco
 
-# WIRES
-# With the old wires kept, the router skips every net that has them in its first three rounds
-# and checks the rest against them. On this block that first round had counted 2,656,458
-# violations at 20%, so every signal wire goes and the router starts again from the guides,
-# which the unchanged nets keep from the first global routing.
+# WIRES AND GUIDES
+# Every signal wire goes, and the block is routed again from a new global routing. Kept wires
+# left the router with 2,656,458 violations at 20% of its first round, and the incremental
+# global routing after the repair gave 11,809 new nets no guide (run 11).
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {
@@ -18,6 +17,9 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "ECO: wires of $cleared nets removed"
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt {*}[env_or GLOBAL_ROUTE_ARGS ""]
 
 # DETAILED ROUTING
 set drt_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1 \
@@ -28,7 +30,9 @@ append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$drt_args
 check_antennas -report_file $reports/antennas.log
-if {![design_is_routed]} {
+# The database is kept for inspection before the flow stops on unrouted nets.
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
   error "ECO: nets are left unrouted"
 }
 

@@ -121,9 +121,9 @@ $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb
 	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) do-5_2_route
 	$(ORFS) do-5_3_fillcell
 
-# ECO on the routed database: repair with the extracted wires and route the changed nets
-# globally (flow/eco_repair.tcl), then in detail (flow/eco_route.tcl). PCU_ECO=0 passes the
-# routed database on unchanged.
+# ECO on the routed database: repair with the extracted wires (flow/eco_repair.tcl), then route
+# the block again, globally and in detail (flow/eco_route.tcl). PCU_ECO=0 passes the routed
+# database on unchanged.
 PCU_ECO ?= 1
 ifeq ($(PCU_ECO),1)
 $(PCU_RESULTS)/5_4_eco.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)

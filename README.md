@@ -51,9 +51,11 @@ Open:
 - Repair on the routed database (run 11, `flow/eco_repair.tcl`, now part of `make signoff`):
   timed with run 10's extraction, it took setup at SS from -899.6 to -230.0 ps (302 endpoints
   left) and hold at FF from -278.2 to +7.5 ps with 3,000 hold buffers, with placement estimates
-  on the nets it changed. The block is then routed again in detail from the guides
-  (`flow/eco_route.tcl`). That routing had not ended when the work landed (see run 11), so no
-  final database, GDS or sign-off run of the repaired block exists yet. The shift-mode SDC now holds `scan_en` against each
+  on the nets it changed. The block is then routed again (`flow/eco_route.tcl`). In run 11
+  the detailed routing ended clean but left the repair's 11,809 new nets unrouted, because the
+  incremental global routing had given them no guide. The stage now routes the whole block
+  globally first; that version has not been run, so no final database, GDS or sign-off run of
+  the repaired block exists yet. The shift-mode SDC now holds `scan_en` against each
   domain's own clock only, since the clocks are unrelated in test. The flow's STA of run 10's
   final database with its extraction then reads 682 shift-mode hold misses at SS, none from
   `scan_en`, where the old SDC gave 2,063 (1,381 from `scan_en`); no sign-off run has read it.
