@@ -607,10 +607,14 @@ full step with workers of 5 (39.4 GiB). The router's own loop would also widen i
 congestion, which the hook does not do. Each round's time, violations and peak memory are
 logged (FLW-9081).
 
-The repair on the routed database with its own extraction (``flow/eco_repair.tcl``) stays
-in the flow but is off (``PCU_ECO=0``). Its route stage routes the whole block again, which is
-no routine ECO step. With the old wires kept, the detailed router's first round found millions
-of violations, and the incremental global routing left new nets without guides (run 11).
+The ECO on the routed database (``flow/eco.tcl``, ``PCU_ECO=1``) repairs with the routed
+wires' own extraction and routes again only the nets whose pins changed or moved, in one
+session: the global router is put in incremental mode before the edits and taken out after
+them, and the detailed router's first three rounds route the nets without wires against the
+kept ones. Run 11 did the edits and the routing in two sessions; the incremental global routing
+then left 11,809 new nets without guides, and with the old wires kept the detailed router's
+first round found millions of violations. The stage now stops when a changed net has no guide
+(FLW-9092). It is off unless the routed block misses.
 
 Status
 ------

@@ -143,15 +143,15 @@ export PCU_DRT_END_ROUND ?= 64
 export PCU_DRT_THREADS ?= 14
 
 # ECO
-# Repair after routing, with the routed wires' own parasitics (flow/eco.tcl). A register clock
-# pin further than PCU_ECO_CLOCK_REACH um from its driver on a non-leaf clock net moves to the
-# nearest leaf of its tree. The block is then routed again, in detail for at most
-# PCU_ECO_DRT_ITERATIONS + 1 rounds.
-export PCU_ECO_CLOCK_REACH ?= 60
+# Repair after routing with the routed wires' own parasitics, then routing of only the nets that
+# the repair changed (flow/eco.tcl). Its first three detailed-routing rounds route the nets
+# without wires against the kept ones, and the rest mend the markers, on the schedule of
+# DETAILED ROUTING. Margins in ps; the hold margin is HOLD_SLACK_MARGIN unless
+# PCU_ECO_HOLD_MARGIN is given.
 export PCU_ECO_DESIGN_ARGS ?=
+export PCU_ECO_SETUP_MARGIN ?= 0
 export PCU_ECO_SETUP_ARGS ?= -max_iterations 600
 export PCU_ECO_HOLD_ARGS ?=
-export PCU_ECO_DRT_ITERATIONS ?= 8
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(PCU_ROOT)/flow/final_pre.tcl

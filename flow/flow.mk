@@ -57,8 +57,7 @@ $(eval $(call inputs,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tc
 	flow/supplies.tcl constraints/func.sdc))
 $(eval $(call inputs,route,flow/supplies.tcl flow/grt_pre.tcl flow/grt_post.tcl))
 $(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl))
-$(eval $(call inputs,eco,flow/eco_repair.tcl flow/clock_leaves.tcl))
-$(eval $(call inputs,eco_route,flow/eco_route.tcl))
+$(eval $(call inputs,eco,flow/eco.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 
 PCU_STAMPS = $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1) $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs
 
@@ -137,17 +136,13 @@ $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,dr
 	LD_PRELOAD=$(PCU_MALLOC) MALLOC_CONF=$(PCU_MALLOC_CONF) $(ORFS) do-5_2_route
 	$(ORFS) do-5_3_fillcell
 
-# ECO on the routed database: repair with the extracted wires (flow/eco_repair.tcl), then route
-# the block again, globally and in detail (flow/eco_route.tcl). A whole new route is no routine
-# ECO, so it is off (PCU_ECO=0 passes the routed database on unchanged) now that repair runs
-# after global routing.
+# ECO on the routed database (flow/eco.tcl): repair with the extracted wires, place the new and
+# resized cells, and route again only the nets whose pins changed or moved. PCU_ECO=0 passes the
+# routed database on unchanged.
 PCU_ECO ?= 0
 ifeq ($(PCU_ECO),1)
-$(PCU_RESULTS)/5_4_eco.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)
-	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-
-$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_4_eco.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/eco_route.inputs
-	LD_PRELOAD=$(PCU_MALLOC) MALLOC_CONF=$(PCU_MALLOC_CONF) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)
+	LD_PRELOAD=$(PCU_MALLOC) MALLOC_CONF=$(PCU_MALLOC_CONF) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc

@@ -1,0 +1,171 @@
+# ECO ON THE ROUTED DATABASE
+# One session: time the routed, filled block with its own extracted wires at both corners,
+# repair what misses, place only the new and resized cells, and route only the nets whose pins
+# changed or moved. Every other wire stays as detailed routing left it. The global router works
+# in incremental mode around the edits, and the detailed router runs its incremental rounds,
+# which route the nets without wires against the kept ones and then mend the markers.
+set pcu_flow [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+proc env_or {name value} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $value}]
+}
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)/pcu_5_4_eco
+file mkdir $reports
+
+proc eco_timing {tag} {
+  global reports
+  set f [open $reports/$tag.txt w]
+  foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+      set worst [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack]
+      set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "nan"}]
+      set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set tns 0.0
+      foreach path $paths { set tns [expr {$tns + [get_property $path slack]}] }
+      set line [format "%-6s %-5s worst %9.1f ps  endpoints %5d  total %10.1f ps" $kind $corner \
+        $slack [llength $paths] $tns]
+      puts $f $line
+      utl::info FLW 9090 "ECO $tag: $line"
+    }
+  }
+  close $f
+}
+
+# PARASITICS
+# Nets that the repair leaves alone keep their extracted values; nets that it changes get
+# placement estimates until they are routed and extracted again in the final report.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+file delete $::env(DESIGN_NAME).totCap
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+eco_timing before
+report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/setup_before.rpt
+report_checks -corner fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/hold_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
+
+# STATE BEFORE THE EDITS
+# A net's pins, with their cells, masters, places and orientations, tell whether it must be
+# routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+remove_fillers
+array set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set before([$net getName]) [net_pins $net]
+}
+array set master_before {}
+foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
+
+# The global router takes the routed block as it is, and follows the edits from here on.
+global_route -start_incremental
+
+# REPAIR
+repair_design {*}[env_or PCU_ECO_DESIGN_ARGS ""]
+repair_timing -setup -setup_margin [env_or PCU_ECO_SETUP_MARGIN 0] {*}[env_or PCU_ECO_SETUP_ARGS ""] \
+  -verbose
+repair_timing -hold -setup_margin 0 -hold_margin [env_or PCU_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] \
+  {*}[env_or PCU_ECO_HOLD_ARGS ""] -verbose
+eco_timing repaired
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Cells that kept their master are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# NETS TO ROUTE AGAIN
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[info exists before($name)] && $before($name) eq [net_pins $net]} continue
+  lappend changed $net
+}
+set cleared 0
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+set f [open $reports/nets_changed.txt w]
+foreach net $changed { puts $f [$net getName] }
+close $f
+utl::info FLW 9091 "ECO: [llength $changed] nets changed, the wires of $cleared removed"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Every changed net must have a guide, or the detailed router passes over it.
+set unguided 0
+foreach net $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} { incr unguided }
+}
+if {$unguided} {
+  utl::error FLW 9092 "$unguided changed nets have no global-routing guide"
+}
+
+# DETAILED ROUTING OF THE CHANGED NETS
+set drt_args [list -output_drc $reports/5_4_eco_drc.rpt -single_step_dr -verbose 1]
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+source $pcu_flow/drt_pre.tcl
+detailed_route {*}$drt_args
+# The schedule is detailed routing's own (flow/drt_rounds.tcl), except that its first three
+# rounds rip up only the nets without wires (mode 3) where they would rip up all (mode 1), as
+# the router's own loop does when it finds wires already there. The wrapper below makes that
+# change, so that the stage's schedule file stays as detailed routing reads it.
+rename drt::step_dr pcu_step_dr
+set ::pcu_eco_round 0
+proc drt::step_dr {size offset maze drc marker fixed decay ripup guide} {
+  if {$::pcu_eco_round <= 2 && $ripup == 1} {
+    set ripup 3
+  }
+  utl::info FLW 9094 "ECO round $::pcu_eco_round: rip-up mode $ripup"
+  incr ::pcu_eco_round
+  pcu_step_dr $size $offset $maze $drc $marker $fixed $decay $ripup $guide
+}
+source $pcu_flow/drt_rounds.tcl
+check_antennas -report_file $reports/antennas.log
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  utl::error FLW 9093 "the ECO left nets unrouted (5_4_eco_unrouted.odb kept)"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
