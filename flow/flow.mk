@@ -125,15 +125,10 @@ flow-grt: $(PCU_RESULTS)/5_1_grt.odb
 # glibc's allocator the first round of run 05 grew past 40 GB and was killed; with jemalloc,
 # which hands freed pages back, the largest batch peaked at 30 GB.
 PCU_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
-# jemalloc keeps a freed page for 10 s by default, and purges it only when its arena is busy
-# again. Each worker frees its search graph when it ends, so with 14 threads about a second's
-# workers of freed graphs count in the resident set. A background thread purging after 1 s
-# returns them sooner; the routing itself does not change.
-PCU_MALLOC_CONF ?= background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,droute) \
 		$(PCU_BUILD)/stamps/$(PCU_VARIANT)/droute.step
 	@test -n "$(PCU_MALLOC)" || { echo "libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(PCU_MALLOC) MALLOC_CONF=$(PCU_MALLOC_CONF) $(ORFS) do-5_2_route
+	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) do-5_2_route
 	$(ORFS) do-5_3_fillcell
 
 # ECO on the routed database (flow/eco.tcl): repair with the extracted wires, place the new and
@@ -142,7 +137,7 @@ $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,dr
 PCU_ECO ?= 0
 ifeq ($(PCU_ECO),1)
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)
-	LD_PRELOAD=$(PCU_MALLOC) MALLOC_CONF=$(PCU_MALLOC_CONF) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
