@@ -116,10 +116,13 @@ Open:
   whose lanes never wait met the bound in all those cases. The fix, deeper write queues and a
   point port that holds while any of them is nearly full, was not made (verification note,
   Liveness).
-- Mutants: 24 of 30 against 26 needed. All six survivors are proved to change no output under
-  the interface's reset and clock rules (`make proofs`), which the sign-off command's own proof
-  does not settle in its time limit. The proof of survivor 30 has four parts and rests on a few
-  steps read from the RTL, which the verification notes list.
+- Mutants: 24 of 30 against 26 needed, in the sign-off command's figure. Its proof, which
+  replaces a mutant that changes no output, stops undecided after about a minute on this
+  design, so the item stands in `signoff/pending` with a reason that starts with 'tool:'. The
+  project's own proofs stand in (`make proofs`): all six survivors are proved to change no
+  output under the interface's reset and clock rules, and each proof fails on a copy whose
+  change reaches an output. The proof of survivor 30 has four parts and rests on a few steps
+  read from the RTL, which the verification notes list.
 - Build time: a whole `make signoff` from a clean checkout needs about 2 h 45 min to global
   routing (run 17), then detailed routing, whose first round alone takes 50 minutes, and about
   2 hours of sign-off (run 10). No such build has run to its end in one go.
@@ -145,7 +148,7 @@ Open:
 | SLVT share | at most 32% of cells | 12.4% (20,109 of 162,569 cells) | run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS) | run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
-| Mutants caught | 26 of 30 | 24 of 30; five survivors proved equivalent under the interface's rules (`make proofs`) | `make mutants` at 884cfc0 |
+| Mutants caught | 26 of 30 | 24 of 30 in the sign-off figure, whose proof settles no survivor in its time; the six survivors proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 884cfc0 |
 | Coverage, lines and branches | 90% | 99.9%, 98.8% | `make mutants` at 884cfc0; CI trial c914c5e |
 
 ## Layout of the repository
@@ -184,7 +187,7 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 | `make liveness-misses` | The two random runs at SLOTS 24 that exceed the verdict bound (fails, a listed miss) |
 | `make directed` | Two testbench runs at SLOTS 12 with probes inside the block, each failing when its case is not reached: the reissue unit held behind a queued pair word (review row 13) and a lane waiting for a slot beside a completing last point (row 15) |
 | `make verdict-misses` | Four runs at SLOTS 12 with `srv_ready` high that exceed the verdict bound (fails, a listed miss) |
-| `make proofs` | Equivalence proofs of five surviving mutants, each also run on a copy that must fail |
+| `make proofs` | Proofs that the six surviving mutants change no output, each also run on a copy that must fail |
 | `make flow-place` | Synthesis, floorplan, placement and timing repair at ideal clocks |
 | `make flow-final` | The flow on to the clock tree, routing, fill and GDS |
 | `make signoff` | `make flow-final`, then the whole `signoff run` and the project's own checks (reset simulation, SLVT share, scan shift, floorplan and chains) |
