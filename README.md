@@ -25,9 +25,14 @@ repair after global routing to the end: setup +19.6 ps and hold +0.8 ps with glo
 both corners. Run 17 routes the clock trunks at the layers' own width, which removed every
 rect-only marker of detailed routing and a third of its first-round violations, and runs the
 detailed router's rounds one at a time with smaller workers. Its repair after global routing
-met setup by 4.2 ps and missed hold by 0.7 ps at one scan input. No routed database of the
-current RTL exists yet, and no whole sign-off run has read anything after run 10. Figures below
-name their run: run 17 (flow of 585101c to global routing, detailed routing from 5842fc9 and
+met setup by 4.2 ps and missed hold by 0.7 ps at one scan input. Run 18 routed run 17's
+database in detail to no violation in eight rounds, and took it to a filled GDS. Sign-off's
+groups, run one by one on that database (no whole run), read setup -11.3 ps at one endpoint,
+hold misses of 4 to 25 ps at a few endpoints that start at input ports, and 121 pins over the
+slew limit at SS; the layout against netlist comparison passes. The ECO that would mend these
+has not been run, and the router's peak memory (42.2 GiB) is over the limit. Figures below
+name their run: run 18 (run 17's global routing, detailed routing and final stages from fe3cb74,
+sign-off groups at 63ed36e), run 17 (flow of 585101c to global routing, detailed routing from 5842fc9 and
 b1372ec), run 16 (flow of 513b78e to global routing, detailed routing from d2cdf48), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44,
 whole sign-off run at afa1c00), run 09, and the CI trials at c914c5e, 6403571 and e169814. Every open
 item is listed in `signoff/pending`.
@@ -59,6 +64,10 @@ Closed:
   a survivor held behind a queued pair word of its entry and a lane refused a slot beside a
   completing last point, and pass. Each fails when its case is not reached. The same lane
   pattern with other point counts meets the open verdict miss below.
+- Routed layout (run 18): detailed routing ends with no violation, and sign-off's routing,
+  DRC (on the 212 windows that the deck draws) and layout against netlist checks pass on the
+  final database, as do its placement, grid, macro, size, structure, equivalence and crossing
+  checks. Run 10's markers and shorts at the notch edge are gone.
 - Review row 1: the congestion maps after global routing (run 16 and run 17 records).
 - The project's own checks, each seen to fail on a damaged input: four-state reset simulation,
   floorplan with scan chains and pin-to-strap spacing, SLVT share, scan shift simulation, rates,
@@ -73,19 +82,16 @@ Closed:
   513b78e).
 
 Open:
-- Timing on the routed block. Run 10's sign-off figures: setup -899.6 ps at SS, hold -277.7 ps
-  at FF, shift hold -469.4 ps, 1,648 pins over the slew limit. The flow's own global-route
-  timing read -966.9 ps on the same database. The cause was the global router: it met its
-  capacity by detouring the nets it met last, and critical two-pin nets of about 100 um ran 300
-  to 400 um on M2 and M3 (run 14 record). With the worst tenth of the nets routed first and
-  with layer resistance in view, run 14 read -127.9 ps before repair, against -1,088.1 ps with
-  the old settings on the same tree. The repair after global routing took it to -94.2 ps (185
-  endpoints under the 25 ps margin). Its worst path was the tree's skew, an ungated header
-  copy clocked 116 ps after the cone-test flops that it feeds. Run 15 trims every register
-  group to within 25 ps of the register mean after the tree and read -45.4 ps (TNS -2.8 ns)
-  with global routes before repair. In run 16, the same flow, the repair after global routing
-  ended at +19.6 ps setup and +0.8 ps hold with global-route parasitics. The block holds 6,206
-  hold buffers, more than run 10's 5,903. No extracted timing of this flow exists yet.
+- Timing on the routed block (run 18, sign-off's timing group on the final database): setup
+  -11.3 ps at SS at one endpoint (`store.reissue.data_select[15]` to
+  `store.output_queue.srv_data[187]`); func hold -11.1 ps at SS, -4.1 ps at FF (10 endpoints),
+  all from `scan_in[0]` to a scan input; shift hold -22.3 ps at SS and -24.6 ps at FF from
+  `core_rst_n` into its synchronizer; 121 pins over the 320 ps slew limit at SS (worst
+  411.4 ps), 7 at FF. Run 10 had read -899.6 ps, -277.7 ps and 1,648 pins. The flow's
+  global-route timing of the same netlist now agrees with sign-off: worst 200 setup endpoints
+  +0.8 ps in the median, hold at FF -6.0 ps (run 10: +11.3 and -29.4 ps). The ECO on the routed
+  database (`flow/eco.tcl`: repair with the extracted wires, then routing of only the changed
+  nets) is written and has not been run.
 - Clocks. Port skew was 118.6 ps at SS in run 10 against 55.6 ps. With the trim after the tree
   (`flow/port_tree.tcl`), run 15's port registers spread over 35.7 ps at SS and 30.6 ps at FF,
   and all core_clk registers over 81.3 ps at SS (run 14: 188.4 ps), with placement wires. With
@@ -94,19 +100,16 @@ Open:
   the limit is at TT, which the flow's report does not time). With run 17's single-width
   trunks the ports spread over 47.9 ps at SS and the SRAMs over 96.9 ps, but the worst clock
   slew rose to 97.5 ps at SS. Not yet measured on a routed block.
-- Detailed routing. The router keeps the nets of a whole batch of 1,024 workers until the
-  batch ends. At workers of 7 GCells on the global router's 0.57 um GCells, run 10's first
-  round held 45 GB, over the 40 GB that a build on this machine can give it. Half the GCell
-  step kept run 16 under the limit (38.6 GiB) but left 310,626 violations after 78.1 minutes.
-  The flow now runs the router's own schedule round by round from a hook, on the global
-  router's GCells with workers of at most 5 (run 17). With the clock trunks at single width,
-  its first round took 50.0 minutes, left 81,436 violations and no rect-only marker, and peaked
-  at 40.5 GiB, 0.5 GiB over the limit, in a batch late in the round. Workers of 4 did not lower
-  the peak (40.7 GiB, 95,494 violations, 57.6 minutes). No round after the first has been run
-  to its end, so convergence is not shown, and no block of the current RTL has been routed.
-- Layout at the notch: the survivor pins on M7 now clear the supply straps by rule in the
-  floorplan (the check fails run 10's floorplan with 18 pins). Whether the 31 routing markers,
-  the VDD short and both M7.AUX.3 markers of run 10 are gone needs a routed run.
+- Detailed routing memory. The router keeps the nets of a whole batch of 1,024 workers until
+  the batch ends. Run 18 ran the router's own schedule round by round (workers of 5 GCells, 14
+  threads, jemalloc) on run 17's global routes to the end: eight rounds, 252.6 minutes, no
+  violation, no antenna violation and no unrouted net. Its peak was 42.2 GiB (43,226 MB) in
+  the second round, and 40.5 GiB in the first, over the 40 GB limit; the machine's free memory
+  fell to 4 GiB. Worker size (run 17b), thread count and the allocator's purge (run 18) do not
+  change a batch's height. The count of violations does: the third round, which also rips up
+  every net, started from 11,516 violations and held 24.6 GiB, against 81,436 and 42.0 GiB for
+  the second. The next step is a first round with fewer M2 end-of-line keep-outs, and a stage
+  that does not load the Liberty files (0.56 GiB).
 - Verdict bound: `make liveness-misses` runs seeds 10 and 27 at SLOTS 24, where a last point
   that waited a cycle for its write queue reaches the verdict in 10 cycles (the bound is 9). A
   side-by-side search found the bound broken at SLOTS 12 as well, with `srv_ready` held high and
@@ -124,8 +127,8 @@ Open:
   change reaches an output. The proof of survivor 30 has four parts and rests on a few steps
   read from the RTL, which the verification notes list.
 - Build time: a whole `make signoff` from a clean checkout needs about 2 h 45 min to global
-  routing (run 17), then detailed routing, whose first round alone takes 50 minutes, and about
-  2 hours of sign-off (run 10). No such build has run to its end in one go.
+  routing (run 17), 4 h 17 min of detailed routing (run 18), about 11 minutes to the final database
+  and GDS, and about 2 hours of sign-off (run 10). No such build has run to its end in one go.
 - Review row 4: on run 10, 17 of 84 `srv_ready` paths miss the 445 ps budget at SS (worst
   -47.6 ps, at an output-queue gate enable).
 
@@ -133,8 +136,8 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | +4.2 ps with global routes after their repair (-42.5 ps before it); +19.6 ps in run 16 with double-width clock trunks; -899.6 ps on run 10's routed block (2,495 endpoints) | run 17; run 16; run 10 |
-| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | 162,321 standard cells besides taps and fill after global routing and its repair, 6,206 of them hold buffers; 162,569 in run 10's final database (5,903 hold buffers) | run 16; run 10 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -11.3 ps at one endpoint on the routed block, sign-off's extraction, no repair after routing; +4.2 ps with global routes after their repair (-42.5 ps before it); +19.6 ps in run 16 with double-width clock trunks; -899.6 ps on run 10's routed block (2,495 endpoints) | run 18; run 17; run 16; run 10 |
+| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | 162,382 standard cells besides taps and fill in the final database (run 18); 162,321 standard cells besides taps and fill after global routing and its repair, 6,206 of them hold buffers; 162,569 in run 10's final database (5,903 hold buffers) | run 18; run 16; run 10 |
 | Synthesized cells | size bar 225,000 | 149,177 (current RTL); 149,405 (frozen RTL) | run 13; run 09 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
@@ -144,7 +147,7 @@ Open:
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run and in `make liveness`; 10 in two random runs at SLOTS 24 (`make liveness-misses`); up to 11 in 36 of 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high (`make verdict-misses`) | CI trial 6403571; `make liveness-misses` and `make verdict-misses` on the current RTL |
-| Hold at SS and FF | no violation | -0.7 ps with global routes after their repair at one scan input (run 17), +0.8 ps in run 16, both corners in one session, with `scan_en` left free so that shift paths are held too; -277.7 ps at FF on run 10's routed block (2,012 endpoints); -469.4 ps in shift mode from `scan_en` | run 17; run 16; run 10 |
+| Hold at SS and FF | no violation | -11.1 ps at SS and -4.1 ps at FF on the routed block from `scan_in[0]`, -24.6 ps in shift mode from `core_rst_n` (sign-off's extraction, no repair after routing); -0.7 ps with global routes after their repair at one scan input (run 17), +0.8 ps in run 16, both corners in one session, with `scan_en` left free so that shift paths are held too; -277.7 ps at FF on run 10's routed block (2,012 endpoints); -469.4 ps in shift mode from `scan_en` | run 18; run 17; run 16; run 10 |
 | SLVT share | at most 32% of cells | 12.4% (20,109 of 162,569 cells) | run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS) | run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
