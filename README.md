@@ -46,8 +46,8 @@ Closed:
   box 320.976 x 314.820 um (101,050 um2), notch x >= 192.240 um and y >= 172.800 um.
 - RTL comparison: synthesis had turned three unpacked arrays into memories and renumbered
   their bits, which left 8,288 registers of run 10 unpaired. The RTL now packs them, and the
-  sign-off command's rtl check passes on the synthesized netlist (no register differs). The
-  final database of this RTL has not been built.
+  sign-off command's rtl check passes on the synthesized netlist (no register differs) and on
+  run 18's final database (16 of 57,986 compare points decided on random cycles).
 - Throttle liveness: a random run with a stall watchdog (`make liveness`) found that the
   throttle of the frozen RTL could hold both input ports for good. The throttle now lets the
   point port go on alone in that state, and `make liveness` passes at SLOTS 12 and 24.
@@ -99,7 +99,9 @@ Open:
   SRAM clock pins over 103.9 ps, and the worst clock slew is 82.3 ps at SS (89 pins over 60 ps;
   the limit is at TT, which the flow's report does not time). With run 17's single-width
   trunks the ports spread over 47.9 ps at SS and the SRAMs over 96.9 ps, but the worst clock
-  slew rose to 97.5 ps at SS. Not yet measured on a routed block.
+  slew rose to 97.5 ps at SS. On run 18's routed block with its own extraction, the flow's
+  clock report gives a port spread of 47.0 ps at SS and 31.7 ps at FF, SRAMs 86.1 ps at SS, and
+  a worst clock slew of 79.4 ps at SS (68 pins over 60 ps) and 60.3 ps at FF (2 pins).
 - Detailed routing memory. The router keeps the nets of a whole batch of 1,024 workers until
   the batch ends. Run 18 ran the router's own schedule round by round (workers of 5 GCells, 14
   threads, jemalloc) on run 17's global routes to the end: eight rounds, 252.6 minutes, no
