@@ -29,12 +29,13 @@ met setup by 4.2 ps and missed hold by 0.7 ps at one scan input. Run 18 routed r
 database in detail to no violation in eight rounds, and took it to a filled GDS. Sign-off's
 groups, run one by one on that database (no whole run), read setup -11.3 ps at one endpoint,
 hold misses of 4 to 25 ps at a few endpoints that start at input ports, and 121 pins over the
-slew limit at SS; the layout against netlist comparison passes. The ECO that would mend these
+slew limit at SS; routing, DRC, the layout against netlist comparison and the RTL comparison
+pass. The ECO that would mend these
 has not been run, and the router's peak memory (42.2 GiB) is over the limit. Figures below
 name their run: run 18 (run 17's global routing, detailed routing and final stages from fe3cb74,
 sign-off groups at 63ed36e), run 17 (flow of 585101c to global routing, detailed routing from 5842fc9 and
 b1372ec), run 16 (flow of 513b78e to global routing, detailed routing from d2cdf48), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44,
-whole sign-off run at afa1c00), run 09, and the CI trials at c914c5e, 6403571 and e169814. Every open
+whole sign-off run at afa1c00), run 09, and the CI trials at c914c5e, 6403571, e169814 and 63ed36e. Every open
 item is listed in `signoff/pending`.
 
 Closed:
@@ -77,7 +78,8 @@ Closed:
 - CI time: `make ci` runs its steps in three lanes side by side (testbench checks, sign-off
   groups, flow) within the machine's 15 cores. The trial of e169814 on a clean clone with an
   empty HOME took 18 min 30 s with nothing else running (11 passed, 0 failed); the flow lane
-  sets the time (882 s from synthesis to legal placement). The trial of a84dabc took 17 min
+  sets the time (882 s from synthesis to legal placement). The trial of 63ed36e took 16 min 37 s
+  (11 passed, 0 failed) beside the flow's final report. The trial of a84dabc took 17 min
   42 s beside a global-routing run. Run one after another, the steps took 26 minutes (trial of
   513b78e).
 
