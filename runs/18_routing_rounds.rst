@@ -169,6 +169,8 @@ that the whole run would read:
            fail hold/shift/SS: -0.022326 ns (at least 0), core_rst_n to core_reset_sync.first_stage$_DFF_P_/D; 2 of 58301 endpoints miss
            fail hold/shift/FF: -0.024623 ns (at least 0), core_rst_n to core_reset_sync.first_stage$_DFF_P_/D; 11 of 58301 endpoints miss
    PASS  corners      11 of 11 items passed, 687 s
+   OPEN  clocks       14 of 16 items passed, 3433 s
+           fail slew/func/TT: 65.883 ps (at most 60), front.cone_test.s7_tag[2]$_DFF_P_/CLK; 21 of 18131 pins over
    FAIL  lvs          7 of 8 items passed, 264 s
            fail pending/*: nothing fails under the pending row cascavel_pcu:lvs: remove the row
    PASS  placement    4 of 4 items passed, 52 s
@@ -180,7 +182,9 @@ that the whole run would read:
 comparison of layout and netlist passes, so its pending row was taken out; it failed only on
 that row. Setup misses by 11.3 ps at one endpoint, and hold by 4 to 25 ps at a few endpoints
 that all start at an input port (``scan_in[0]``, and ``core_rst_n`` into its synchronizer in
-shift mode). 121 pins exceed the slew limit at SS, against 1,648 in run 10. These are the size of
+shift mode). The clocks check passes port skew (the port registers within their limit at SS)
+and misses only the clock pin slew at TT, 65.9 ps at the pin that the flow's report also names,
+with 21 pins over 60 ps. 121 pins exceed the slew limit at SS, against 1,648 in run 10. These are the size of
 misses that the ECO on the routed database is for; it has not been run.
 
 The layout and deck groups, and the logic checks, ran beside them:
@@ -246,8 +250,7 @@ skew. The largest single setup difference (-118.7 ps) was not traced.
 Not run or not settled
 ----------------------
 
-- No whole sign-off run has read this database; its groups ran one by one, and ``clocks``,
-  ``gatesim``, ``power``, ``ir``, ``frozen`` and the project groups are not in this
+- No whole sign-off run has read this database; its groups ran one by one, and ``gatesim``, ``sdc``, ``constrained``, ``exceptions``, ``power``, ``ir``, ``frozen`` and the project groups are not in this
   record unless listed above. The project's own checks on the final database (scan shift,
   four-state reset, SLVT share, floorplan and chains) were not run.
 - The ECO on the routed database (``flow/eco.tcl``) has not been run, so the setup, hold and

@@ -104,6 +104,8 @@ Open:
   slew rose to 97.5 ps at SS. On run 18's routed block with its own extraction, the flow's
   clock report gives a port spread of 47.0 ps at SS and 31.7 ps at FF, SRAMs 86.1 ps at SS, and
   a worst clock slew of 79.4 ps at SS (68 pins over 60 ps) and 60.3 ps at FF (2 pins).
+  Sign-off's clocks check on it passes port skew and misses only the clock slew at TT: 65.9 ps
+  at `front.cone_test.s7_tag[2]`, 21 of 18,131 pins over 60 ps.
 - Detailed routing memory. The router keeps the nets of a whole batch of 1,024 workers until
   the batch ends. Run 18 ran the router's own schedule round by round (workers of 5 GCells, 14
   threads, jemalloc) on run 17's global routes to the end: eight rounds, 252.6 minutes, no
