@@ -147,9 +147,13 @@ export PCU_DRT_THREADS ?= 14
 # the repair changed (flow/eco.tcl). Its first three detailed-routing rounds route the nets
 # without wires against the kept ones, and the rest mend the markers, on the schedule of
 # DETAILED ROUTING. Margins in ps; the hold margin is HOLD_SLACK_MARGIN unless
-# PCU_ECO_HOLD_MARGIN is given.
+# PCU_ECO_HOLD_MARGIN is given. On run 18's final database the flow's own extraction read the
+# worst 200 setup endpoints at SS at most 4.9 ps better than sign-off (median 0.0), and the
+# worst 200 hold endpoints at FF at most 2.6 ps better, so the setup margin is 5 ps. Clock pins over PCU_ECO_CLOCK_SLEW ps at SS get a larger leaf driver: the
+# limit is 60 ps at TT, and the routed block's clock pins had 0.83 of their SS slew at TT.
 export PCU_ECO_DESIGN_ARGS ?=
-export PCU_ECO_SETUP_MARGIN ?= 0
+export PCU_ECO_SETUP_MARGIN ?= 5
+export PCU_ECO_CLOCK_SLEW ?= 64
 export PCU_ECO_SETUP_ARGS ?= -max_iterations 600
 export PCU_ECO_HOLD_ARGS ?=
 

@@ -47,6 +47,17 @@ file delete $::env(DESIGN_NAME).totCap
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+# Scan shift holds the reset pins against the first stage of their synchronizers, which the
+# functional constraints leave out as asynchronous. The ECO times and repairs that hold path
+# too, and the functional exception comes back before the constraints are written.
+set reset_ports [get_ports {core_rst_n cfg_rst_n}]
+unset_path_exceptions -hold -from $reset_ports
+set reset_paths [llength [find_timing_paths -path_delay min -from $reset_ports -group_path_count 100]]
+if {$reset_paths == 0} {
+  utl::error FLW 9098 "no hold path from the reset pins after the exception was taken out"
+}
+report_checks -corner fast -path_delay min -from $reset_ports -format full_clock_expanded \
+  -digits 1 > $reports/reset_hold_before.rpt
 eco_timing before
 report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $reports/setup_before.rpt
@@ -79,12 +90,73 @@ foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getM
 # The global router takes the routed block as it is, and follows the edits from here on.
 global_route -start_incremental
 
+# CLOCK LEAVES
+# The repair leaves clock nets alone, and the clock pins' slew limit is 60 ps at TT. The worst
+# clock pins of the routed block are leaves of gate copies, which the tree builder loaded with a
+# balancing cell; at TT their slew was about 0.83 of that at SS. The drivers of the clock pins
+# over PCU_ECO_CLOCK_SLEW ps at SS take the next size of their kind.
+set ladders {
+  {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc next_size {master} {
+  global ladders
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind vt]} { return "" }
+  foreach ladder $ladders {
+    set at [lsearch -exact $ladder $kind]
+    if {$at >= 0 && $at + 1 < [llength $ladder]} {
+      set cell [get_lib_cells -quiet [lindex $ladder [expr {$at + 1}]]_$vt]
+      if {[llength $cell]} { return [get_name [lindex $cell 0]] }
+    }
+  }
+  return ""
+}
+set clock_limit [env_or PCU_ECO_CLOCK_SLEW 64]
+array set leaf_drivers {}
+set clock_pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    set iterm [$inst findITerm clk]
+  } elseif {[regexp {^(SDFH|DFF|DHL|DLL)} [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+  if {$slew <= $clock_limit} continue
+  incr clock_pins
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} { set leaf_drivers([[$driver getInst] getName]) 1 }
+  }
+}
+set resized 0
+foreach name [lsort [array names leaf_drivers]] {
+  set inst [$block findInst $name]
+  set from [[$inst getMaster] getName]
+  set to [next_size $from]
+  if {$to eq ""} {
+    utl::warn FLW 9095 "ECO: no larger cell for clock driver $name ($from)"
+    continue
+  }
+  replace_cell $name $to
+  utl::info FLW 9096 "ECO: clock driver $name $from -> $to"
+  incr resized
+}
+utl::info FLW 9097 "ECO: $clock_pins clock pins over $clock_limit ps at SS, $resized of\
+  [array size leaf_drivers] drivers resized"
+
 # REPAIR
 repair_design {*}[env_or PCU_ECO_DESIGN_ARGS ""]
 repair_timing -setup -setup_margin [env_or PCU_ECO_SETUP_MARGIN 0] {*}[env_or PCU_ECO_SETUP_ARGS ""] \
   -verbose
 repair_timing -hold -setup_margin 0 -hold_margin [env_or PCU_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] \
   {*}[env_or PCU_ECO_HOLD_ARGS ""] -verbose
+report_checks -corner fast -path_delay min -from $reset_ports -format full_clock_expanded \
+  -digits 1 > $reports/reset_hold_after.rpt
 eco_timing repaired
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -136,6 +208,8 @@ if {$unguided} {
   utl::error FLW 9092 "$unguided changed nets have no global-routing guide"
 }
 
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
 # DETAILED ROUTING OF THE CHANGED NETS
 set drt_args [list -output_drc $reports/5_4_eco_drc.rpt -single_step_dr -verbose 1]
 append_env_var drt_args dbProcessNode -db_process_node 1
@@ -167,5 +241,6 @@ if {![design_is_routed -verbose]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+set_false_path -hold -from $reset_ports
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
