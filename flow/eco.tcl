@@ -45,8 +45,13 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
 file delete $::env(DESIGN_NAME).totCap
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+# An edit made outside the repair leaves the estimator with nets to update, and the repair then
+# stops (EST-0104), so the parasitics are set again after such edits.
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+}
+eco_parasitics
 # Scan shift holds the reset pins against the first stage of their synchronizers, which the
 # functional constraints leave out as asynchronous. The ECO times and repairs that hold path
 # too, and the functional exception comes back before the constraints are written.
@@ -114,25 +119,32 @@ proc next_size {master} {
   return ""
 }
 set clock_limit [env_or PCU_ECO_CLOCK_SLEW 64]
-array set leaf_drivers {}
-set clock_pins 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK"} {
-    set iterm [$inst findITerm clk]
-  } elseif {[regexp {^(SDFH|DFF|DHL|DLL)} [$master getName]]} {
-    set iterm [$inst findITerm CLK]
-  } else {
-    continue
+# Register and SRAM clock pins over the limit, as pairs of the pin's iterm and slew
+proc clock_pins_over {limit} {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      set iterm [$inst findITerm clk]
+    } elseif {[regexp {^(SDFH|DFF|DHL|DLL)} [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew > $limit} { lappend over [list $iterm $slew] }
   }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
-  if {$slew <= $clock_limit} continue
-  incr clock_pins
-  foreach driver [[$iterm getNet] getITerms] {
+  return $over
+}
+array set leaf_drivers {}
+set over [clock_pins_over $clock_limit]
+foreach pair $over {
+  foreach driver [[[lindex $pair 0] getNet] getITerms] {
     if {[$driver isOutputSignal]} { set leaf_drivers([[$driver getInst] getName]) 1 }
   }
 }
+set clock_pins [llength $over]
 set resized 0
 foreach name [lsort [array names leaf_drivers]] {
   set inst [$block findInst $name]
@@ -148,6 +160,14 @@ foreach name [lsort [array names leaf_drivers]] {
 }
 utl::info FLW 9097 "ECO: $clock_pins clock pins over $clock_limit ps at SS, $resized of\
   [array size leaf_drivers] drivers resized"
+if {$resized} {
+  eco_parasitics
+  set worst 0
+  set over [clock_pins_over $clock_limit]
+  foreach pair $over { set worst [expr {max($worst, [lindex $pair 1])}] }
+  utl::info FLW 9099 "ECO: after resizing, [llength $over] clock pins over $clock_limit ps at SS\
+    (worst [format %.1f $worst] ps)"
+}
 
 # REPAIR
 repair_design {*}[env_or PCU_ECO_DESIGN_ARGS ""]
