@@ -162,6 +162,8 @@ utl::info FLW 9097 "ECO: $clock_pins clock pins over $clock_limit ps at SS, $res
   [array size leaf_drivers] drivers resized"
 if {$resized} {
   eco_parasitics
+  report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $reports/setup_after_clock.rpt
   set worst 0
   set over [clock_pins_over $clock_limit]
   foreach pair $over { set worst [expr {max($worst, [lindex $pair 1])}] }
@@ -170,10 +172,28 @@ if {$resized} {
 }
 
 # REPAIR
+# On a routed database repair_timing takes its parasitics from the routing, and then has the
+# global router re-estimate each net that it changes, which stops (GRT-0703) as soon as a
+# resized or new cell's pin leaves its net's guides. The ECO's own copy of the command keeps
+# the placement estimates for changed nets, and the global router routes them once, at the end.
+set native [info body repair_timing]
+set forced {  if { [design_is_routed] } {
+    est::set_parasitics_src "detailed_routing"
+  }}
+set at [string first $forced $native]
+if {$at < 0 || [string first $forced $native [expr {$at + 1}]] >= 0} {
+  utl::error FLW 9100 "repair_timing no longer sets its parasitics source as the ECO expects"
+}
+proc eco_repair_timing [info args repair_timing] \
+  [string replace $native $at [expr {$at + [string length $forced] - 1}] \
+    {  est::set_parasitics_src "placement"}]
+
 repair_design {*}[env_or PCU_ECO_DESIGN_ARGS ""]
-repair_timing -setup -setup_margin [env_or PCU_ECO_SETUP_MARGIN 0] {*}[env_or PCU_ECO_SETUP_ARGS ""] \
+report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/setup_after_design.rpt
+eco_repair_timing -setup -setup_margin [env_or PCU_ECO_SETUP_MARGIN 0] {*}[env_or PCU_ECO_SETUP_ARGS ""] \
   -verbose
-repair_timing -hold -setup_margin 0 -hold_margin [env_or PCU_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] \
+eco_repair_timing -hold -setup_margin 0 -hold_margin [env_or PCU_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] \
   {*}[env_or PCU_ECO_HOLD_ARGS ""] -verbose
 report_checks -corner fast -path_delay min -from $reset_ports -format full_clock_expanded \
   -digits 1 > $reports/reset_hold_after.rpt
