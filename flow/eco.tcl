@@ -1,10 +1,9 @@
 # ECO ON THE ROUTED DATABASE
-# One session: time the routed, filled block with its own extracted wires at both corners,
-# repair what misses, place only the new and resized cells, and route only the nets whose pins
+# Times the routed, filled block with its own extracted wires at both corners, repairs what
+# misses, places only the new and resized cells, and takes the wires off the nets whose pins
 # changed or moved. Every other wire stays as detailed routing left it. The global router works
-# in incremental mode around the edits, and the detailed router runs its incremental rounds,
-# which route the nets without wires against the kept ones and then mend the markers.
-set pcu_flow [file dirname [file normalize [info script]]]
+# in incremental mode around the edits and gives the changed nets their guides. The database
+# goes on to flow/eco_route.tcl, which routes the changed nets in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 proc env_or {name value} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $value}]
@@ -248,39 +247,5 @@ if {$unguided} {
   utl::error FLW 9092 "$unguided changed nets have no global-routing guide"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
-
-# DETAILED ROUTING OF THE CHANGED NETS
-set drt_args [list -output_drc $reports/5_4_eco_drc.rpt -single_step_dr -verbose 1]
-append_env_var drt_args dbProcessNode -db_process_node 1
-append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-source $pcu_flow/drt_pre.tcl
-detailed_route {*}$drt_args
-# The schedule is detailed routing's own (flow/drt_rounds.tcl), except that its first three
-# rounds rip up only the nets without wires (mode 3) where they would rip up all (mode 1), as
-# the router's own loop does when it finds wires already there. The wrapper below makes that
-# change, so that the stage's schedule file stays as detailed routing reads it.
-rename drt::step_dr pcu_step_dr
-set ::pcu_eco_round 0
-proc drt::step_dr {size offset maze drc marker fixed decay ripup guide} {
-  if {$::pcu_eco_round <= 2 && $ripup == 1} {
-    set ripup 3
-  }
-  utl::info FLW 9094 "ECO round $::pcu_eco_round: rip-up mode $ripup"
-  incr ::pcu_eco_round
-  pcu_step_dr $size $offset $maze $drc $marker $fixed $decay $ripup $guide
-}
-source $pcu_flow/drt_rounds.tcl
-check_antennas -report_file $reports/antennas.log
-if {![design_is_routed -verbose]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
-  utl::error FLW 9093 "the ECO left nets unrouted (5_4_eco_unrouted.odb kept)"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 set_false_path -hold -from $reset_ports
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

@@ -39,6 +39,7 @@ $(eval $(call settings,cts,CLOCK TREE))
 $(eval $(call settings,route,ROUTING))
 $(eval $(call settings,droute,DETAILED ROUTING))
 $(eval $(call settings,eco,ECO))
+$(eval $(call settings,eco_route,ECO ROUTING|DETAILED ROUTING))
 
 # STAGE INPUTS
 # A fresh checkout gives every file a new date, so the scripts and sources a stage reads are
@@ -57,7 +58,8 @@ $(eval $(call inputs,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tc
 	flow/supplies.tcl constraints/func.sdc))
 $(eval $(call inputs,route,flow/supplies.tcl flow/grt_pre.tcl flow/grt_post.tcl))
 $(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl))
-$(eval $(call inputs,eco,flow/eco.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
+$(eval $(call inputs,eco,flow/eco.tcl))
+$(eval $(call inputs,eco_route,flow/eco_route.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 
 PCU_STAMPS = $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1) $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs
 
@@ -136,8 +138,12 @@ $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,dr
 # routed database on unchanged.
 PCU_ECO ?= 0
 ifeq ($(PCU_ECO),1)
-$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)
-	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(PCU_RESULTS)/5_4_eco_placed.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)
+	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_4_eco_placed.odb $(call PCU_STAMPS,eco_route)
+	@test -n "$(PCU_MALLOC)" || { echo "libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 else
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
