@@ -144,10 +144,9 @@ export PCU_DRT_THREADS ?= 14
 
 # ECO
 # Repair after routing with the routed wires' own parasitics, then routing of only the nets that
-# the repair changed (flow/eco.tcl, then flow/eco_route.tcl). The first three detailed-routing
-# rounds route the nets without wires against the kept ones, and the rest mend the markers, on
-# the schedule of DETAILED ROUTING. Margins in ps; the hold margin is HOLD_SLACK_MARGIN unless
-# PCU_ECO_HOLD_MARGIN is given. On run 18's final database the flow's own extraction read the
+# the repair changed (flow/eco.tcl, then flow/eco_route.tcl). While those are routed on the
+# schedule of DETAILED ROUTING, every other net is held as special wires. Margins in ps; the
+# hold margin is HOLD_SLACK_MARGIN unless PCU_ECO_HOLD_MARGIN is given. On run 18's final database the flow's own extraction read the
 # worst 200 setup endpoints at SS at most 4.9 ps better than sign-off (median 0.0), and the
 # worst 200 hold endpoints at FF at most 2.6 ps better, so the setup margin is 5 ps. Clock pins
 # over PCU_ECO_CLOCK_SLEW ps at SS get a larger leaf driver: the limit is 60 ps at TT, and the
@@ -157,11 +156,6 @@ export PCU_ECO_SETUP_MARGIN ?= 5
 export PCU_ECO_CLOCK_SLEW ?= 64
 export PCU_ECO_SETUP_ARGS ?= -max_iterations 600
 export PCU_ECO_HOLD_ARGS ?=
-
-# ECO ROUTING
-# Detailed routing of the changed nets (flow/eco_route.tcl) on workers of
-# PCU_ECO_DRT_WORKER_SIZE GCells: 48 gives 144 workers, 36 to each checkerboard colour.
-export PCU_ECO_DRT_WORKER_SIZE ?= 48
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(PCU_ROOT)/flow/final_pre.tcl

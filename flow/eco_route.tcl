@@ -1,42 +1,112 @@
 # ECO ROUTING
-# Detailed routing of the nets that the ECO (flow/eco.tcl) changed, on its placed database.
-# The other nets keep their wires. The router's incremental rounds reach every worker of the
-# block, and each worker holds the wires of every net in its reach, so a batch of workers of
-# detailed routing's own size held over 44 GiB in the first attempt (run 19) and was stopped.
-# The ECO's workers are PCU_ECO_DRT_WORKER_SIZE GCells on a side, which leaves each checkerboard
-# colour of the block in one batch with less of its area counted twice at the workers' edges.
+# Detailed routing of the nets that the ECO (flow/eco.tcl) left without wires, on its placed
+# database. Every net that still has its wires is held: for the router it becomes a special net
+# whose shapes are special wires, so that a worker holds only the nets that it routes, and its
+# own wires are set aside and put back unchanged afterwards. Without that, the router's
+# incremental rounds copy every net within a worker's reach, and their first batch held over
+# 44 GiB (run 19, workers of 5 and of 48 GCells), over the machine's free memory.
 set pcu_flow [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_1_grt.sdc
+set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/pcu_5_4_eco
 file mkdir $reports
 
+# HELD NETS
+# A special wire's end style is set to STRIPE, which the router reads without extension, so
+# that each shape stands exactly where the regular wire's shape stood.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $itr $wire
+  set shapes 0
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $itr $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[odb::dbShape_isVia $shape]} {
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        lassign [odb::dbShape_getViaXY $shape] x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        set x1 [odb::dbShape_xMin $shape]
+        set y1 [odb::dbShape_yMin $shape]
+        set x2 [odb::dbShape_xMax $shape]
+        set y2 [odb::dbShape_yMax $shape]
+        set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+        odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] $x1 $y1 $x2 $y2 STRIPE $direction
+      }
+      incr shapes
+    }
+  }
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  return [list $wire $shapes]
+}
+array set kept {}
+set shapes 0
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr to_route }
+    continue
+  }
+  lassign [hold_net $net] wire count
+  set kept([$net getName]) $wire
+  incr shapes $count
+}
+utl::info FLW 9102 "ECO routing: [array size kept] nets held ($shapes shapes), $to_route to route"
+
+# The router computes pin access again for every cell; with the stored access points of the
+# routed block beside cells that the ECO added or resized, its writer stops on them.
+set masters {}
+foreach inst [$block getInsts] {
+  $inst setPinAccessIdx -1
+  lappend masters [$inst getMaster]
+}
+foreach master [lsort -unique $masters] {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index < 16} {incr index} { $mpin clearPinAccess $index }
+    }
+  }
+}
+foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+
+# ROUTING
+# The schedule is detailed routing's own (flow/drt_rounds.tcl). Only the nets to route are
+# regular nets now, so a round that rips up all nets rips up only those.
 set drt_args [list -output_drc $reports/5_5_eco_route_drc.rpt -single_step_dr -verbose 1]
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 source $pcu_flow/drt_pre.tcl
 detailed_route {*}$drt_args
-
-# The schedule is detailed routing's own (flow/drt_rounds.tcl) with two changes, made by the
-# wrapper below so that the schedule file stays as detailed routing reads it: the first three
-# rounds rip up only the nets without wires (mode 3) where they would rip up all (mode 1), as
-# the router's own loop does when it finds wires already there, and every worker takes the
-# ECO's size, with its offset in proportion.
-rename drt::step_dr pcu_step_dr
-set ::pcu_eco_round 0
-proc drt::step_dr {size offset maze drc marker fixed decay ripup guide} {
-  if {$::pcu_eco_round <= 2 && $ripup == 1} {
-    set ripup 3
-  }
-  set eco_size $::env(PCU_ECO_DRT_WORKER_SIZE)
-  set offset [expr {-round(-$offset * double($eco_size) / $size)}]
-  set size $eco_size
-  utl::info FLW 9094 "ECO round $::pcu_eco_round: workers of $size, offset $offset, rip-up mode $ripup"
-  incr ::pcu_eco_round
-  pcu_step_dr $size $offset $maze $drc $marker $fixed $decay $ripup $guide
-}
 source $pcu_flow/drt_rounds.tcl
+
+# HELD NETS BACK
+set replaced 0
+foreach name [array names kept] {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr replaced
+  }
+  $kept($name) attach $net
+}
+if {$replaced} {
+  utl::error FLW 9103 "the router wrote wires on $replaced held nets"
+}
+
 check_antennas -report_file $reports/antennas.log
 if {![design_is_routed -verbose]} {
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb

@@ -39,7 +39,7 @@ $(eval $(call settings,cts,CLOCK TREE))
 $(eval $(call settings,route,ROUTING))
 $(eval $(call settings,droute,DETAILED ROUTING))
 $(eval $(call settings,eco,ECO))
-$(eval $(call settings,eco_route,ECO ROUTING|DETAILED ROUTING))
+$(eval $(call settings,eco_route,DETAILED ROUTING))
 
 # STAGE INPUTS
 # A fresh checkout gives every file a new date, so the scripts and sources a stage reads are
