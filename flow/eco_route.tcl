@@ -7,6 +7,9 @@
 # 44 GiB (run 19, workers of 5 and of 48 GCells), over the machine's free memory.
 set pcu_flow [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
+proc env_or {name value} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $value}]
+}
 load_design 5_4_eco_placed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/pcu_5_4_eco
@@ -49,20 +52,96 @@ proc hold_net {net} {
   $net setSpecial
   return [list $wire $shapes]
 }
+# NEIGHBOURS
+# A cell that the ECO added, moved or resized has every signal pin on a net to route. Its pins
+# may lie under wires of held nets, which the router could then neither use nor move (run 19's
+# first trial ended with 44 shorts on M2 that no round mended, and its stubborn-tile round grew
+# past 45 GiB). Nets with a shape on M1 to M3, or a via from M1 or M2, within
+# PCU_ECO_NEIGHBOUR_UM of such a cell stay regular with their wires and guides, so that the
+# router may move them.
+proc to_route {net} {
+  return [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+set margin [expr {int([env_or PCU_ECO_NEIGHBOUR_UM 0.2] * [$block getDbUnitsPerMicron])}]
+set bin 2000
+array set boxes {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set signal 0
+  set routed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    incr signal
+    if {[to_route $net]} { incr routed }
+  }
+  if {$signal == 0 || $routed < $signal} continue
+  incr changed_cells
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $margin}]
+  set y1 [expr {[$box yMin] - $margin}]
+  set x2 [expr {[$box xMax] + $margin}]
+  set y2 [expr {[$box yMax] + $margin}]
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      lappend boxes($i,$j) [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+proc near_changed_cell {net} {
+  global boxes bin
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $itr [$net getWire]
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $itr $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[odb::dbShape_isVia $shape]} {
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} { set via [odb::dbShape_getVia $shape] }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[odb::dbShape_getTechLayer $shape] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      set x1 [odb::dbShape_xMin $shape]
+      set y1 [odb::dbShape_yMin $shape]
+      set x2 [odb::dbShape_xMax $shape]
+      set y2 [odb::dbShape_yMax $shape]
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+          if {![info exists boxes($i,$j)]} continue
+          foreach box $boxes($i,$j) {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} { return 1 }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 array set kept {}
 set shapes 0
 set to_route 0
+set neighbours 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr to_route }
+    if {[to_route $net]} { incr to_route }
+    continue
+  }
+  if {[near_changed_cell $net]} {
+    incr neighbours
     continue
   }
   lassign [hold_net $net] wire count
   set kept([$net getName]) $wire
   incr shapes $count
 }
-utl::info FLW 9102 "ECO routing: [array size kept] nets held ($shapes shapes), $to_route to route"
+utl::info FLW 9102 "ECO routing: $to_route nets to route, $neighbours neighbours of the $changed_cells\
+  added, moved or resized cells free to move, [array size kept] nets held ($shapes shapes)"
 
 # The router computes pin access again for every cell; with the stored access points of the
 # routed block beside cells that the ECO added or resized, its writer stops on them.
@@ -81,8 +160,8 @@ foreach master [lsort -unique $masters] {
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
 # ROUTING
-# The schedule is detailed routing's own (flow/drt_rounds.tcl). Only the nets to route are
-# regular nets now, so a round that rips up all nets rips up only those.
+# The schedule is detailed routing's own (flow/drt_rounds.tcl). Only the nets to route and their
+# neighbours are regular nets now, so a round that rips up all nets rips up only those.
 set drt_args [list -output_drc $reports/5_5_eco_route_drc.rpt -single_step_dr -verbose 1]
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
