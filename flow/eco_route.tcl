@@ -160,14 +160,28 @@ foreach master [lsort -unique $masters] {
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
 # ROUTING
-# The schedule is detailed routing's own (flow/drt_rounds.tcl). Only the nets to route and their
-# neighbours are regular nets now, so a round that rips up all nets rips up only those.
+# The schedule is detailed routing's own (flow/drt_rounds.tcl) with one change, made by the
+# wrapper below so that the schedule file stays as detailed routing reads it. Its first round
+# routes only the nets without wires (rip-up mode 3) where it would rip up all nets (mode 1),
+# and later rounds that would rip up all nets mend only the markers (mode 0), so that a neighbour
+# is moved only where a marker asks for it. Ripping up the neighbours whole, some of which are
+# long nets, left about 300,000 violations at a third of the first round (run 19, stopped).
 set drt_args [list -output_drc $reports/5_5_eco_route_drc.rpt -single_step_dr -verbose 1]
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 source $pcu_flow/drt_pre.tcl
 detailed_route {*}$drt_args
+rename drt::step_dr pcu_step_dr
+set ::pcu_eco_round 0
+proc drt::step_dr {size offset maze drc marker fixed decay ripup guide} {
+  if {$ripup == 1} {
+    set ripup [expr {$::pcu_eco_round == 0 ? 3 : 0}]
+  }
+  utl::info FLW 9094 "ECO round $::pcu_eco_round: rip-up mode $ripup"
+  incr ::pcu_eco_round
+  pcu_step_dr $size $offset $maze $drc $marker $fixed $decay $ripup $guide
+}
 source $pcu_flow/drt_rounds.tcl
 
 # HELD NETS BACK
