@@ -58,7 +58,7 @@ proc hold_net {net} {
 # first trial ended with 44 shorts on M2 that no round mended, and its stubborn-tile round grew
 # past 45 GiB). Nets with a shape on M1 to M3, or a via from M1 or M2, within
 # PCU_ECO_NEIGHBOUR_UM of such a cell stay regular with their wires and guides, so that the
-# router may move them.
+# router may move them. Clock nets and nets with a non-default rule are held all the same.
 proc to_route {net} {
   return [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
 }
@@ -132,7 +132,7 @@ foreach net [$block getNets] {
     if {[to_route $net]} { incr to_route }
     continue
   }
-  if {[near_changed_cell $net]} {
+  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && [near_changed_cell $net]} {
     incr neighbours
     continue
   }
