@@ -57,8 +57,11 @@ proc hold_net {net} {
 # may lie under wires of held nets, which the router could then neither use nor move (run 19's
 # first trial ended with 44 shorts on M2 that no round mended, and its stubborn-tile round grew
 # past 45 GiB). Nets with a shape on M1 to M3, or a via from M1 or M2, within
-# PCU_ECO_NEIGHBOUR_UM of such a cell stay regular with their wires and guides, so that the
-# router may move them. Clock nets and nets with a non-default rule are held all the same.
+# PCU_ECO_NEIGHBOUR_UM of such a cell lose their wires and are routed again from their guides
+# with the changed nets. Kept as regular nets with their wires among the held ones, they left
+# over 500,000 violations at a fifth of the first round (run 19), against 1,641 for the whole
+# first round with every neighbour held. Clock nets and nets with a non-default rule are held
+# all the same.
 proc to_route {net} {
   return [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
 }
@@ -133,6 +136,7 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && [near_changed_cell $net]} {
+    odb::dbWire_destroy [$net getWire]
     incr neighbours
     continue
   }
@@ -140,8 +144,8 @@ foreach net [$block getNets] {
   set kept([$net getName]) $wire
   incr shapes $count
 }
-utl::info FLW 9102 "ECO routing: $to_route nets to route, $neighbours neighbours of the $changed_cells\
-  added, moved or resized cells free to move, [array size kept] nets held ($shapes shapes)"
+utl::info FLW 9102 "ECO routing: $to_route nets to route, and $neighbours neighbours of the $changed_cells\
+  added, moved or resized cells to route again; [array size kept] nets held ($shapes shapes)"
 
 # The router computes pin access again for every cell; with the stored access points of the
 # routed block beside cells that the ECO added or resized, its writer stops on them.
@@ -160,28 +164,14 @@ foreach master [lsort -unique $masters] {
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 
 # ROUTING
-# The schedule is detailed routing's own (flow/drt_rounds.tcl) with one change, made by the
-# wrapper below so that the schedule file stays as detailed routing reads it. Its first round
-# routes only the nets without wires (rip-up mode 3) where it would rip up all nets (mode 1),
-# and later rounds that would rip up all nets mend only the markers (mode 0), so that a neighbour
-# is moved only where a marker asks for it. Ripping up the neighbours whole, some of which are
-# long nets, left about 300,000 violations at a third of the first round (run 19, stopped).
+# The schedule is detailed routing's own (flow/drt_rounds.tcl). Only the nets to route are
+# regular nets now, so a round that rips up all nets rips up only those.
 set drt_args [list -output_drc $reports/5_5_eco_route_drc.rpt -single_step_dr -verbose 1]
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 source $pcu_flow/drt_pre.tcl
 detailed_route {*}$drt_args
-rename drt::step_dr pcu_step_dr
-set ::pcu_eco_round 0
-proc drt::step_dr {size offset maze drc marker fixed decay ripup guide} {
-  if {$ripup == 1} {
-    set ripup [expr {$::pcu_eco_round == 0 ? 3 : 0}]
-  }
-  utl::info FLW 9094 "ECO round $::pcu_eco_round: rip-up mode $ripup"
-  incr ::pcu_eco_round
-  pcu_step_dr $size $offset $maze $drc $marker $fixed $decay $ripup $guide
-}
 source $pcu_flow/drt_rounds.tcl
 
 # HELD NETS BACK
