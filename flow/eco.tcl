@@ -37,12 +37,9 @@ proc eco_timing {tag} {
 }
 
 # PARASITICS
-# Nets that the repair leaves alone keep their extracted values; nets that it changes get
-# placement estimates until they are routed and extracted again in the final report.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
-file delete $::env(DESIGN_NAME).totCap
+# Nets that the repair leaves alone keep their extracted values (5_4_eco_in.spef, from
+# flow/eco_extract.tcl); nets that it changes get placement estimates until they are routed and
+# extracted again in the final report.
 set_wire_rc -clock -layer M5
 # An edit made outside the repair leaves the estimator with nets to update, and the repair then
 # stops (EST-0104), so the parasitics are set again after such edits.

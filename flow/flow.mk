@@ -58,6 +58,7 @@ $(eval $(call inputs,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tc
 	flow/supplies.tcl constraints/func.sdc))
 $(eval $(call inputs,route,flow/supplies.tcl flow/grt_pre.tcl flow/grt_post.tcl))
 $(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl))
+$(eval $(call inputs,eco_extract,flow/eco_extract.tcl))
 $(eval $(call inputs,eco,flow/eco.tcl))
 $(eval $(call inputs,eco_route,flow/eco_route.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 
@@ -138,7 +139,10 @@ $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,dr
 # routed database on unchanged.
 PCU_ECO ?= 0
 ifeq ($(PCU_ECO),1)
-$(PCU_RESULTS)/5_4_eco_placed.odb: $(PCU_RESULTS)/5_3_fillcell.odb $(call PCU_STAMPS,eco)
+$(PCU_RESULTS)/5_4_eco_in.spef: $(PCU_RESULTS)/5_3_fillcell.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/eco_extract.inputs
+	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+
+$(PCU_RESULTS)/5_4_eco_placed.odb: $(PCU_RESULTS)/5_4_eco_in.spef $(call PCU_STAMPS,eco)
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_4_eco_placed.odb $(call PCU_STAMPS,eco_route)
