@@ -19,6 +19,9 @@ NOTCH_SHARE = ((0.39, 0.41), (0.44, 0.46))  # of the bounding box width and heig
 CHANNEL = (35.0, 45.0)  # um between the facing SRAM columns
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SCAN_CHAINS = 8
+# Buffers that a chain may pass between two flops or to its port. The long wires to the south
+# scan ports take up to 10 repeaters on the routed block (run 18), so 8 was too few.
+CHAIN_BUFFERS = 32
 PIN_SIDES = [
     (r"^(hdr_|pt_)", {"west"}),
     (r"^srv_", {"notch_west", "notch_south"}),
@@ -302,7 +305,7 @@ def check_macros(block):
 def chain_step(net):
     """Follows a net through buffers to the scan flop whose SI it reaches, or to an output port."""
     nets = [net]
-    for _ in range(8):
+    for _ in range(CHAIN_BUFFERS):
         following = []
         for net in nets:
             loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
