@@ -34,7 +34,8 @@ Pin map
 -------
 
 Every signal pin is 0.4 um deep, at the layer's minimum width, and reaches the edge. The table
-gives the groups in block coordinates, read from the LEF of run 10's database. The pins are
+gives the groups in block coordinates, read from the LEF of run 19's database (the same as run
+10's). The pins are
 placed by the floorplan script, so they do not move between runs of this floorplan. The exact
 rectangles are in the LEF.
 
@@ -93,39 +94,41 @@ hold check.
 The Liberty views carry the block's clock insertion delay behind their clock pins. The mean
 arrival below is what the budgets count from, and the chip's tree should bring its own
 registers that far behind the block's clock pins. The range is the spread over the block's
-clocked pins, from the clock tree paths of the views, which carry no derate.
+clocked pins.
 
 ==========  ===========  ==========  ==================
 Corner      Clock        Mean        Range
 ==========  ===========  ==========  ==================
-SS          core_clk     546.8 ps    437 to 834 ps
-SS          cfg_clk      73.9 ps     68 to 88 ps
-FF          core_clk     336.2 ps    271 to 589 ps
-FF          cfg_clk      49.1 ps     45 to 55 ps
+SS          core_clk     480.8 ps    483 to 574 ps
+SS          cfg_clk      68.5 ps     not read
+FF          core_clk     287.1 ps    291 to 338 ps
+FF          cfg_clk      44.6 ps     not read
 ==========  ===========  ==========  ==================
 
-These figures come from run 10's final database. Against the budgets, its views give the
-following at the block's pins (``make handoff-check``). Every port that misses is an input of
-the header and point ports or a scan input, apart from one survivor output at FF.
+The means come from run 19's views (the ECO on run 18's routed block). The ranges are the flow's
+clock report on the same database with its own extraction and the SDC's derates, over the
+``core_clk`` register and SRAM clock pins; that report does not list ``cfg_clk``. Run 10's
+views gave 546.8 ps and 336.2 ps for ``core_clk``.
+
+Against the budgets, run 19's views give the following at the block's pins (``make
+handoff-check``):
 
 =======  ===============================  ============  ==========================
 Corner   Ports                            Check         Worst slack, misses
 =======  ===============================  ============  ==========================
-SS       ``hdr_*``, ``pt_*``              setup         -121.9 ps, 11 ports
-SS       ``hdr_*``, ``pt_*``              hold          -117.7 ps, 380 ports
-SS       ``scan_in``                      hold          -78.1 ps, 3 ports
-SS       ``srv_*``                        setup         +21.6 ps
-FF       ``hdr_*``, ``pt_*``              hold          -85.3 ps, 445 ports
-FF       ``srv_*``                        hold          -0.2 ps, ``srv_data[161]``
-FF       ``scan_in``                      hold          -66.7 ps, 3 ports
-SS, FF   ``reg_*``, resets                setup, hold   met, least +17.7 ps (FF hold)
+SS       ``hdr_*``, ``pt_*``              setup         +70.8 ps
+SS       ``hdr_*``, ``pt_*``              hold          -3.0 ps, 5 ports (``pt_data``)
+SS       ``srv_*``                        setup, hold   +109.4 ps, +96.5 ps
+SS       ``reg_*``, scan, resets          setup, hold   met, least +24.2 ps (scan setup)
+FF       ``hdr_*``, ``pt_*``              setup, hold   +229.7 ps, +3.7 ps
+FF       ``srv_*``                        setup, hold   +344.5 ps, +19.3 ps
+FF       ``reg_*``, scan, resets          setup, hold   met, least +18.9 ps (register hold)
 =======  ===============================  ============  ==========================
 
-The misses on the west edge are those of sign-off's port skew check in run 10. The entry
-registers of the header and point ports are clocked late against the mean (sign-off measured
-118.6 ps at SS), because the tree reaches them across the SRAM column. An input that changes
-right at the clock then reaches them too early, and one that arrives at the end of its share
-misses setup. These misses are open work on the block, and the budgets are not eased for them.
+Five point-port inputs miss hold at SS by 3.0 ps against a neighbour whose data changes right at
+the clock. Sign-off's flat timing of the same database puts the least hold slack at SS at
++0.9 ps, at a point-port entry register too; the 3.9 ps between the two was not traced. Run 10's views had missed by up to 121.9 ps (setup) and 117.7 ps (hold)
+on the west edge, from a port skew of 118.6 ps that the tree no longer has.
 
 Power
 -----
@@ -174,7 +177,7 @@ Scan
 The block has full scan in eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0
 to 6 hold the ``core_clk`` flops and chain 7 the ``cfg_clk`` flops. The chains are stitched by
 placement and relinked by clock leaf after the tree, so their order and length come with each
-netlist. In run 10 they held 2,584, 2,583, 2,584, 2,584, 2,584, 2,583, 2,584 and 81 flops.
+netlist. In run 19 they held 2,579, 2,578, 2,579, 2,578, 2,579, 2,578, 2,579 and 81 flops.
 
 - Every scan flop has only an inverted output, so every stage inverts. A chain of odd length
   returns its data inverted, and the test program must use the inverting chain description.
@@ -234,11 +237,12 @@ File                         Content
 The timing models come from OpenROAD's ``write_timing_model``, which sets the SDC's derates
 aside while it measures. Each model is therefore moved, port by port and edge by edge, to the
 flat netlist's slack with the sign-off derates (5% on every cell and net, 10% on the SRAMs),
-timed against the budget SDC. On run 10 that moved arcs by up to 52 ps. A clock-to-output arc
+timed against the budget SDC. On run 19 that moved arcs by up to 48.7 ps (run 10: 52 ps). A
+clock-to-output arc
 holds one table for early and late delays, so the SS model carries the late delays (setup) and
 the FF model the early ones (hold). Output hold is read from the FF model and output setup from
-the SS model. The view check holds the other two checks to the flat netlist, where run 10's
-worst were +31.3 ps (hold at SS) and +243.5 ps (setup at FF).
+the SS model. The view check holds the other two checks to the flat netlist, where run 19's
+worst were +50.2 ps (hold at SS) and +218.8 ps (setup at FF).
 
 ``make handoff-check`` runs two checks on the views:
 
@@ -251,5 +255,7 @@ worst were +31.3 ps (hold at SS) and +243.5 ps (setup at FF).
   shape of the block lies under it and every survivor pin faces it, and times every port
   against the budget SDC. It fails on any miss and lists the ports.
 
-On run 10's views (database ``6_final.odb``, sha256 ``fdbd4371...``), the view check passes and
-the boundary check fails at both corners with the ports listed above.
+On run 19's views (database ``6_final.odb`` of run 19, sha256 ``eb604157...``), the view check
+passes and the boundary check passes at FF and fails at SS on the five hold misses above. The
+GDS of run 19 differs from its database at 22 wire ends (run 19 record), so its GDS view is not
+the one to integrate; the views of a database that passes sign-off's layout checks replace it.

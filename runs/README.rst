@@ -27,13 +27,14 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `16 <16_new_machine.rst>`_         detail route     +19.6     0.0          +0.8, SS+FF    0         none  22,372
 `17 <17_clock_rule.rst>`_          detail route     +4.2      0.0          -0.7, SS+FF    0         none  not read
 `18 <18_routing_rounds.rst>`_      GDS, groups      -11.3     -0.011       -4.1           0         0     22,672
+`19 <19_eco.rst>`_                 ECO, groups      -8.8      -0.009       +7.3           0         none  22,727
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
 Run 12's to 15's figures are the flow's, with global-route parasitics and both corners in one
 session, before their repair after global routing, which stopped on congestion in run 12, did
 not finish in run 13, took run 14's tree to -95.2 ps (run 14b) and had not finished in run 15
 (see their records). Run 16 repeats run 15, and its figures are read after that repair, with
-global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
+global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 19 ran the ECO on run 18's routed block, and its figures are the sign-off command's groups on its final database, run one by one; its DRC group was stopped before its end (its layout checks fail, see its record). Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
 nets that it changed, read before the block was routed again.
 
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from its whole run (run 10's
@@ -74,6 +75,7 @@ View copy, ``srv_valid`` pin moved       ``check_views``: the LEF's pin shapes d
 View copy, M3 obstruction in the notch   ``check_views`` and ``check_boundary`` both report it
 View copy, SS setup of ``srv_ready``     ``check_views``: the Liberty arc differs from flat timing (each edge compared)
 View copy, SS Liberty missing            ``check_boundary`` stops: the view cannot be read
+Run 19's database, one SI disconnected   ``FAIL scan: chain 3 does not run from scan_in[3] to scan_out[3] (broken after 1058 flops)``
 =======================================  ============================================================================================
 
 Run 01 also failed the flow checks on real faults of the flow (see its record).

@@ -15,28 +15,27 @@ headers, and an L-shaped outline whose northeast notch takes the tessellator's f
 **Not signed off.** RTL freeze was declared on the RTL of run 09, and the outline is fixed from
 its synthesis. Run 10 took the frozen RTL to a routed, filled GDS, and its whole `signoff run`
 ended with `SIGNOFF FAIL`. Since then two RTL changes were made after freeze, each for a reason
-that a check gave (below). Run 13 took the current RTL from synthesis to global routing, and
-run 14 took its placement through the fixed port trim and a global routing that routes the
-critical nets first, which brought the flow's setup figure with global routes from -1,088.1 ps
-to -127.9 ps before repair and -94.2 ps after it. Run 15 added a trim of every register group
-after the tree, which took setup after the tree from -160.6 ps to -40.2 ps and with global
-routes before repair to -45.4 ps. Run 16 repeated run 15 exactly on a new machine and ran its
-repair after global routing to the end: setup +19.6 ps and hold +0.8 ps with global routes,
-both corners. Run 17 routes the clock trunks at the layers' own width, which removed every
-rect-only marker of detailed routing and a third of its first-round violations, and runs the
-detailed router's rounds one at a time with smaller workers. Its repair after global routing
-met setup by 4.2 ps and missed hold by 0.7 ps at one scan input. Run 18 routed run 17's
-database in detail to no violation in eight rounds, and took it to a filled GDS. Sign-off's
-groups, run one by one on that database (no whole run), read setup -11.3 ps at one endpoint,
-hold misses of 4 to 25 ps at a few endpoints that start at input ports, and 121 pins over the
-slew limit at SS; routing, DRC, the layout against netlist comparison and the RTL comparison
-pass. The ECO that would mend these
-has not been run, and the router's peak memory (42.2 GiB) is over the limit. Figures below
-name their run: run 18 (run 17's global routing, detailed routing and final stages from fe3cb74,
-sign-off groups at 63ed36e), run 17 (flow of 585101c to global routing, detailed routing from 5842fc9 and
-b1372ec), run 16 (flow of 513b78e to global routing, detailed routing from d2cdf48), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44,
-whole sign-off run at afa1c00), run 09, and the CI trials at c914c5e, 6403571, e169814 and 63ed36e. Every open
-item is listed in `signoff/pending`.
+that a check gave (below), and the flow was reworked class by class of miss (runs 13 to 17:
+routing of the critical nets first, a trim of every register group after the tree, clock
+trunks at the layers' own width, detailed routing one round at a time). Run 18 routed the
+current RTL in detail to no violation and took it to a filled GDS; sign-off's groups on it read
+setup -11.3 ps at one endpoint, hold misses of 4 to 25 ps from input ports and 121 pins over
+the slew limit, and passed routing, DRC, the layout comparison and the RTL comparison. Run 19
+ran the ECO on that routed block: repair with the block's own extraction, placement of only the
+new and resized cells, and routing of only the changed nets and their neighbours while every
+other net is held. On its database every hold check passes in both modes, setup misses by
+8.8 ps at one endpoint and 48 pins exceed the slew limit at SS; but its layout checks fail
+(routing: 16,166 corner-spacing markers, LVS: 22 wire ends), because the ECO's extraction had
+reordered the held wires and the ECO saved that order. The extraction now runs in a session of
+its own, and run 20 repeats the ECO so (see the run 19 record for how far it got). The router's
+peak memory (42.2 GiB in detailed routing, 41.0 GiB in the ECO's routing) is over the limit.
+Figures below name their run: run 19 (the ECO on run 18's database: repair at c09e623, routing
+at f656d97, sign-off groups at f656d97), run 18 (run 17's global routing, detailed routing and
+final stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to global
+routing), run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to
+b16dbb3), run 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00),
+run 09, and the CI trials at c914c5e, 6403571, e169814 and 63ed36e. Every open item is listed in
+`signoff/pending`, and `doc/release.rst` gives the state of release 1.0, which has not been cut.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model with
@@ -57,8 +56,9 @@ Closed:
 - Readiness rule for `hdr_ready` and `pt_ready` in `doc/interface.rst`, checked every cycle by
   the testbench. It catches one more mutant (24 of 30).
 - Hand-off views (`make handoff`) and their two checks (`make handoff-check`), each seen to fail
-  on a damaged copy, with `doc/integration.rst`. On run 10's database the view check passes and
-  the boundary check fails, as run 10's timing does.
+  on a damaged copy, with `doc/integration.rst`. On run 19's database the view check passes, and
+  the boundary check passes at FF and fails at SS on five `pt_data` inputs (hold -3.0 ps against
+  their budget); run 19's GDS view is not fit to integrate (its layout checks fail).
 - Scan: every flop is a scan flop, stitched by location into eight chains before the tree and
   relinked by clock leaf after it. The floorplan check follows every chain.
 - Review rows 13 and 15 have directed runs (`make directed`, in CI) that reach their cases,
@@ -68,7 +68,14 @@ Closed:
 - Routed layout (run 18): detailed routing ends with no violation, and sign-off's routing,
   DRC (on the 212 windows that the deck draws) and layout against netlist checks pass on the
   final database, as do its placement, grid, macro, size, structure, equivalence and crossing
-  checks. Run 10's markers and shorts at the notch edge are gone.
+  checks. Run 10's markers and shorts at the notch edge are gone. (Run 19's ECO database fails
+  routing and LVS; see Open.)
+- Hold in both modes (run 19): every hold check of sign-off passes at SS, TT and FF after the
+  ECO, least +0.9 ps at SS; the gate-level simulation passes on its netlist.
+- The project's own checks on the routed block (run 19): SLVT share 11.9%, scan shift of all
+  eight chains, the four-state reset simulation, and the floorplan and chains check, whose chain
+  walk now passes up to 32 buffers (it stopped at 8, and the routed block has 9 before
+  `scan_out[0]`).
 - Review row 1: the congestion maps after global routing (run 16 and run 17 records).
 - The project's own checks, each seen to fail on a damaged input: four-state reset simulation,
   floorplan with scan chains and pin-to-strap spacing, SLVT share, scan shift simulation, rates,
@@ -84,16 +91,20 @@ Closed:
   513b78e).
 
 Open:
-- Timing on the routed block (run 18, sign-off's timing group on the final database): setup
-  -11.3 ps at SS at one endpoint (`store.reissue.data_select[15]` to
-  `store.output_queue.srv_data[187]`); func hold -11.1 ps at SS, -4.1 ps at FF (10 endpoints),
-  all from `scan_in[0]` to a scan input; shift hold -22.3 ps at SS and -24.6 ps at FF from
-  `core_rst_n` into its synchronizer; 121 pins over the 320 ps slew limit at SS (worst
-  411.4 ps), 7 at FF. Run 10 had read -899.6 ps, -277.7 ps and 1,648 pins. The flow's
-  global-route timing of the same netlist now agrees with sign-off: worst 200 setup endpoints
-  +0.8 ps in the median, hold at FF -6.0 ps (run 10: +11.3 and -29.4 ps). The ECO on the routed
-  database (`flow/eco.tcl`: repair with the extracted wires, then routing of only the changed
-  nets) is written and has not been run.
+- Timing after the ECO (run 19, sign-off's groups on its final database): setup -8.8 ps at SS
+  at one endpoint (`front.cone_test.s3_s_carry[99]` to `front.cone_test.s4_s_significand[64]`,
+  which the repair had left at +5.0 ps before the neighbours of moved cells were routed again),
+  and 48 pins over the 320 ps slew limit at SS (worst 451.7 ps on a net that the ECO routed
+  again), 23 at TT and 21 at FF. Every hold check passes. Run 18 read -11.3 ps, hold misses of
+  up to 24.6 ps and 121 pins; run 10 read -899.6 ps, -277.7 ps and 1,648 pins. The flow's own
+  extraction agreed with sign-off's within 4.9 ps at the worst 200 setup endpoints of run 18.
+  Next: a second ECO round on the routed result, timing the neighbours too.
+- Layout after the ECO (run 19): sign-off's routing check finds 16,166 corner-spacing markers
+  between held wires, and its layout comparison 22 wire ends that the GDS draws 6 nm short. The
+  ECO's own extraction had reordered every wire, and the ECO saved its database from that
+  session; the GDS writer warned 23 times that it joined short-edged path ends. The extraction
+  now runs in a session of its own (`flow/eco_extract.tcl`), and run 20's repaired database
+  keeps the wires' order; whether its layout checks pass is in the run 19 record.
 - Clocks. Port skew was 118.6 ps at SS in run 10 against 55.6 ps. With the trim after the tree
   (`flow/port_tree.tcl`), run 15's port registers spread over 35.7 ps at SS and 30.6 ps at FF,
   and all core_clk registers over 81.3 ps at SS (run 14: 188.4 ps), with placement wires. With
@@ -105,7 +116,10 @@ Open:
   clock report gives a port spread of 47.0 ps at SS and 31.7 ps at FF, SRAMs 86.1 ps at SS, and
   a worst clock slew of 79.4 ps at SS (68 pins over 60 ps) and 60.3 ps at FF (2 pins).
   Sign-off's clocks check on it passes port skew and misses only the clock slew at TT: 65.9 ps
-  at `front.cone_test.s7_tag[2]`, 21 of 18,131 pins over 60 ps.
+  at `front.cone_test.s7_tag[2]`, 21 of 18,131 pins over 60 ps. The ECO of run 19 gave the drivers of the
+  45 clock pins over 64 ps at SS the next size; the flow's report then reads a worst clock slew
+  of 69.5 ps at SS (44 pins over 60 ps) and a port spread of 50.6 ps. Sign-off's clocks check was
+  not run to its end on it.
 - Detailed routing memory. The router keeps the nets of a whole batch of 1,024 workers until
   the batch ends. Run 18 ran the router's own schedule round by round (workers of 5 GCells, 14
   threads, jemalloc) on run 17's global routes to the end: eight rounds, 252.6 minutes, no
@@ -114,8 +128,10 @@ Open:
   fell to 4 GiB. Worker size (run 17b), thread count and the allocator's purge (run 18) do not
   change a batch's height. The count of violations does: the third round, which also rips up
   every net, started from 11,516 violations and held 24.6 GiB, against 81,436 and 42.0 GiB for
-  the second. The next step is a first round with fewer M2 end-of-line keep-outs, and a stage
-  that does not load the Liberty files (0.56 GiB).
+  the second. The ECO's routing (run 19) holds every unchanged net as special wires and still
+  peaked at 41.0 GiB; with no net held, its first batch passed 44 GiB. The next step is a first
+  round with fewer M2 end-of-line keep-outs, and a stage that does not load the Liberty files
+  (0.56 GiB).
 - Verdict bound: `make liveness-misses` runs seeds 10 and 27 at SLOTS 24, where a last point
   that waited a cycle for its write queue reaches the verdict in 10 cycles (the bound is 9). A
   side-by-side search found the bound broken at SLOTS 12 as well, with `srv_ready` held high and
@@ -142,19 +158,19 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -11.3 ps at one endpoint on the routed block, sign-off's extraction, no repair after routing; +4.2 ps with global routes after their repair (-42.5 ps before it); +19.6 ps in run 16 with double-width clock trunks; -899.6 ps on run 10's routed block (2,495 endpoints) | run 18; run 17; run 16; run 10 |
-| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | 162,382 standard cells besides taps and fill in the final database (run 18); 162,321 standard cells besides taps and fill after global routing and its repair, 6,206 of them hold buffers; 162,569 in run 10's final database (5,903 hold buffers) | run 18; run 16; run 10 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | -8.8 ps at one endpoint after the ECO on the routed block, sign-off's extraction; -11.3 ps on run 18's routed block before it; +4.2 ps with global routes after their repair (-42.5 ps before it); +19.6 ps in run 16 with double-width clock trunks; -899.6 ps on run 10's routed block (2,495 endpoints) | run 19; run 18; run 17; run 16; run 10 |
+| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | 163,025 standard cells besides taps and fill after the ECO (run 19, 23,636 repair buffers); 162,382 in run 18's final database; 162,321 standard cells besides taps and fill after global routing and its repair, 6,206 of them hold buffers; 162,569 in run 10's final database (5,903 hold buffers) | run 19; run 18; run 16; run 10 |
 | Synthesized cells | size bar 225,000 | 149,177 (current RTL); 149,405 (frozen RTL) | run 13; run 09 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
-| Utilization of the L | 46% | 46.9% in the final database | run 10 |
+| Utilization of the L | 46% | 47.0% in the final database after the ECO (floorplan check); 46.9% in run 10's | run 19; run 10 |
 | Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +105.8 ps (flow's estimate on the final database, placement wires) | run 10 |
 | Global route overflow | none | 0 (2,295,053 um of wire before repair; 2,289,097 um with double-width trunks) | run 17; run 15 and run 16 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run and in `make liveness`; 10 in two random runs at SLOTS 24 (`make liveness-misses`); up to 11 in 36 of 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high (`make verdict-misses`) | CI trial 6403571; `make liveness-misses` and `make verdict-misses` on the current RTL |
-| Hold at SS and FF | no violation | -11.1 ps at SS and -4.1 ps at FF on the routed block from `scan_in[0]`, -24.6 ps in shift mode from `core_rst_n` (sign-off's extraction, no repair after routing); -0.7 ps with global routes after their repair at one scan input (run 17), +0.8 ps in run 16, both corners in one session, with `scan_en` left free so that shift paths are held too; -277.7 ps at FF on run 10's routed block (2,012 endpoints); -469.4 ps in shift mode from `scan_en` | run 18; run 17; run 16; run 10 |
-| SLVT share | at most 32% of cells | 12.4% (20,109 of 162,569 cells) | run 10 |
+| Hold at SS and FF | no violation | met in both modes at SS, TT and FF after the ECO, least +0.9 ps at SS and +7.3 ps at FF (sign-off's extraction); before it -11.1 ps at SS and -4.1 ps at FF from `scan_in[0]`, -24.6 ps in shift mode from `core_rst_n` (run 18); -277.7 ps at FF on run 10's routed block | run 19; run 18; run 10 |
+| SLVT share | at most 32% of cells | 11.9% (19,335 of 163,025 cells) after the ECO; 12.4% (20,109 of 162,569) in run 10 | run 19; run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS) | run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
 | Mutants caught | 26 of 30 | 24 of 30 in the sign-off figure, whose proof settles no survivor in its time; the six survivors proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 884cfc0 |
