@@ -607,14 +607,20 @@ full step with workers of 5 (39.4 GiB). The router's own loop would also widen i
 congestion, which the hook does not do. Each round's time, violations and peak memory are
 logged (FLW-9081).
 
-The ECO on the routed database (``flow/eco.tcl``, ``PCU_ECO=1``) repairs with the routed
-wires' own extraction and routes again only the nets whose pins changed or moved, in one
-session: the global router is put in incremental mode before the edits and taken out after
-them, and the detailed router's first three rounds route the nets without wires against the
-kept ones. Run 11 did the edits and the routing in two sessions; the incremental global routing
-then left 11,809 new nets without guides, and with the old wires kept the detailed router's
-first round found millions of violations. The stage now stops when a changed net has no guide
-(FLW-9092). It is off unless the routed block misses.
+The ECO on the routed database (``PCU_ECO=1``) has three stages, each with its saved result.
+``flow/eco_extract.tcl`` extracts the routed block in a session that writes only the SPEF,
+because the extractor reorders the wires that it reads and a database saved after it no longer
+draws the same GDS (run 19). ``flow/eco.tcl`` repairs with that extraction, both corners in one
+session, with the reset pins' hold path timed as scan shift times it and the clock leaf drivers
+over 64 ps of slew at SS one size up; it places only new and resized cells and takes the wires
+off the nets whose pins changed or moved, while the global router, in incremental mode, gives
+them guides. ``flow/eco_route.tcl`` routes those nets, and the signal nets beside the cells that
+moved, while every other net is held for the router as special wires and put back unchanged
+afterwards. The detailed router copies every regular net within a worker's reach, so without
+the holding its incremental rounds passed 44 GiB in their first batch; with it, the ECO's routing
+of 7,257 nets peaked at 41.0 GiB and converged in 19 rounds (run 19). The stage stops when a
+changed net has no guide (FLW-9092), when a held net comes back with other wires (FLW-9103), or
+when a net is left unrouted (FLW-9093). It is off unless the routed block misses.
 
 Status
 ------
