@@ -16,8 +16,9 @@ Best routed database
 Run 19 (``runs/19_eco.rst``): run 17's global routing (flow of 585101c), run 18's detailed
 routing and fill (fe3cb74), and the ECO on that routed database (repair at c09e623, routing at
 f656d97). Its layout checks fail on 22 wire ends and on corner spacing between held wires whose
-order the ECO's own extraction had changed; the repeat with the extraction in its own session
-(run 20, at 2570bcd) is described in the run 19 record.
+order the ECO's own extraction had changed. The repeat with the extraction in its own session
+(run 20, at 2570bcd) draws every wire in its GDS, but sign-off's layout comparison finds 4
+shorts between nets that the ECO did not change; its other checks have not run.
 
 Sign-off groups on run 19's database, each run on its own (no whole run):
 

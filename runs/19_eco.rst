@@ -240,4 +240,51 @@ the routed order of the held wires: the wire of ``front.cone_test.g_tree[2].m_tr
 decodes to the same 15 entries as in run 18.
 
 Run 20's routing started again after the sign-off groups above were stopped; its first attempt
-had been stopped by the kernel for memory while those groups ran beside it.
+had been stopped by the kernel for memory while those groups ran beside it. The held wires now
+carry their routed order, so the router saw slightly other obstacles (3,049 violations at a
+tenth of the first round against 3,058) and its result is not run 19's to the wire:
+
+.. code-block:: text
+
+   [INFO FLW-9102] ECO routing: 1296 nets to route, and 5961 neighbours of the 664 added, moved or resized cells to route again; 158703 nets held (3388775 shapes)
+   [INFO FLW-9081] round 0 (size 5, offset 0, rip-up 1): 14.7 min, 24914 violations, peak 40.5 GiB
+   [INFO FLW-9081] round 1 (size 5, offset -1, rip-up 1): 15.7 min, 4106 violations, peak 40.7 GiB
+   [INFO FLW-9081] round 2 (size 5, offset -4, rip-up 1): 5.5 min, 2470 violations, peak 40.7 GiB
+   [INFO FLW-9081] round 8 (size 5, offset -4, rip-up 0): 3.6 min, 3 violations, peak 40.7 GiB
+   [INFO FLW-9081] round 18 (size 5, offset 0, rip-up 0): 0.0 min, 0 violations, peak 40.7 GiB
+   [INFO ANT-0001] Found 0 pin violations.
+
+The GDS writer gave no "Joining path" warning on run 20's final database (23 on run 19's), and
+the database and DEF are the size of run 18's again (350 MB and 245 MB, against 472 MB and
+141 MB for run 19's).
+
+Sign-off's layout comparison on run 20's database (``signoff run --only lvs``, at 2570bcd):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 293 s
+           fail shorts: 4 shorts: _011184_ to net44992, _013991_ to net46914, net42595 to store.point_store.banks[7].sram.read_data[113], net48476 to store.point_store.banks[0].sram.read_data[54]
+
+No wire of the database is missing from the GDS any more, and no net is open, but four shorts
+join nets that the ECO did not change, so that in each pair at least one net is a neighbour
+routed again or a held net. The router reported no violation. A held wire's patch rectangles
+are not among the shapes that the path iterator gives, which ``flow/eco_route.tcl`` copies into
+the special wires, so the router may not have seen them; that is the cause to test first, and
+it was not tested. Run 20's timing and routing checks had not ended when this record was
+written.
+
+Not run or not settled
+----------------------
+
+- No whole sign-off run has read run 19's or run 20's database. On run 19's, the clocks, drc,
+  power, ir, sdc, constrained and exceptions groups were stopped before their end; on run 20's,
+  only the layout comparison has a result.
+- The four shorts of run 20 are not explained.
+- Setup (-8.8 ps) and slew (48 pins at SS) after the ECO: the neighbours routed again were not
+  timed by the repair. A second ECO round on the routed result has not been run.
+- The ECO's routing peaks at 40.7 to 41.0 GiB, over the 40 GB limit.
+- The stopping rules that this run added (FLW-9092, FLW-9093, FLW-9098, FLW-9100, FLW-9103) have
+  not been seen to stop a run.
+- Why neighbours kept as regular nets with their wires among held ones gave over 500,000
+  violations was not found.
+- The hand-off views were built from run 19's database, whose GDS is not fit to integrate.

@@ -26,15 +26,16 @@ new and resized cells, and routing of only the changed nets and their neighbours
 other net is held. On its database every hold check passes in both modes, setup misses by
 8.8 ps at one endpoint and 48 pins exceed the slew limit at SS; but its layout checks fail
 (routing: 16,166 corner-spacing markers, LVS: 22 wire ends), because the ECO's extraction had
-reordered the held wires and the ECO saved that order. The extraction now runs in a session of
-its own, and run 20 repeats the ECO so (see the run 19 record for how far it got). The router's
+reordered the held wires and the ECO saved that order. With the extraction in a session of its
+own (run 20) the GDS draws every wire again, and 4 shorts between unchanged nets remain. The router's
 peak memory (42.2 GiB in detailed routing, 41.0 GiB in the ECO's routing) is over the limit.
-Figures below name their run: run 19 (the ECO on run 18's database: repair at c09e623, routing
+Figures below name their run: run 20 (the ECO again at 2570bcd, its layout comparison at the
+same commit), run 19 (the ECO on run 18's database: repair at c09e623, routing
 at f656d97, sign-off groups at f656d97), run 18 (run 17's global routing, detailed routing and
 final stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to global
 routing), run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to
 b16dbb3), run 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00),
-run 09, and the CI trials at c914c5e, 6403571, e169814 and 63ed36e. Every open item is listed in
+run 09, and the CI trials at c914c5e, 6403571, e169814, 63ed36e and ec879da. Every open item is listed in
 `signoff/pending`, and `doc/release.rst` gives the state of release 1.0, which has not been cut.
 
 Closed:
@@ -85,7 +86,8 @@ Closed:
 - CI time: `make ci` runs its steps in three lanes side by side (testbench checks, sign-off
   groups, flow) within the machine's 15 cores. The trial of e169814 on a clean clone with an
   empty HOME took 18 min 30 s with nothing else running (11 passed, 0 failed); the flow lane
-  sets the time (882 s from synthesis to legal placement). The trial of 63ed36e took 16 min 37 s
+  sets the time (882 s from synthesis to legal placement). The trial of ec879da took 18 min 48 s
+  (11 passed, 0 failed) beside run 20's routing. The trial of 63ed36e took 16 min 37 s
   (11 passed, 0 failed) beside the flow's final report. The trial of a84dabc took 17 min
   42 s beside a global-routing run. Run one after another, the steps took 26 minutes (trial of
   513b78e).
@@ -103,8 +105,10 @@ Open:
   between held wires, and its layout comparison 22 wire ends that the GDS draws 6 nm short. The
   ECO's own extraction had reordered every wire, and the ECO saved its database from that
   session; the GDS writer warned 23 times that it joined short-edged path ends. The extraction
-  now runs in a session of its own (`flow/eco_extract.tcl`), and run 20's repaired database
-  keeps the wires' order; whether its layout checks pass is in the run 19 record.
+  now runs in a session of its own (`flow/eco_extract.tcl`). Run 20 repeated the ECO so: its
+  GDS draws every wire of the database and no net is open, but sign-off's layout comparison finds
+  4 shorts between nets that the ECO did not change; the first suspect, held wires' patch
+  rectangles that the router was not given, was not tested. Run 20's routing check had not run.
 - Clocks. Port skew was 118.6 ps at SS in run 10 against 55.6 ps. With the trim after the tree
   (`flow/port_tree.tcl`), run 15's port registers spread over 35.7 ps at SS and 30.6 ps at FF,
   and all core_clk registers over 81.3 ps at SS (run 14: 188.4 ps), with placement wires. With
