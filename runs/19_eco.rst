@@ -270,15 +270,29 @@ join nets that the ECO did not change, so that in each pair at least one net is 
 routed again or a held net. The router reported no violation. A held wire's patch rectangles
 are not among the shapes that the path iterator gives, which ``flow/eco_route.tcl`` copies into
 the special wires, so the router may not have seen them; that is the cause to test first, and
-it was not tested. Run 20's timing and routing checks had not ended when this record was
-written.
+it was not tested.
+
+Sign-off's timing groups on run 20's database (``--only slack,electrical``, at 2570bcd) read as
+run 19's did, within a picosecond:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 944 s
+           fail slew/func/SS: 45 pins over; worst _149841_/B2 0.4531 ns (at most 0.32), _147897_/B2 0.4531 ns (at most 0.32)
+           fail slew/func/TT: 21 pins over; worst _149841_/B2 0.4219 ns (at most 0.32), _147897_/B2 0.4219 ns (at most 0.32)
+           fail slew/func/FF: 21 pins over; worst _149841_/B2 0.4095 ns (at most 0.32), _147897_/B2 0.4095 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 946 s
+           fail setup/func/SS: -0.009033 ns (at least 0), front.cone_test.s3_s_carry[99]$_DFF_P_/QN to front.cone_test.s4_s_significand[64]$_SDFF_PP0_/D; 1 of 39486 endpoints miss, by 0.009033 ns in all
+   figures: period_ns=1.111 setup_slack_ns=-0.009033 hold_slack_ns=0.00131
+
+Every hold check passes (least +1.3 ps). Run 20's routing, drc and clocks checks were not run.
 
 Not run or not settled
 ----------------------
 
 - No whole sign-off run has read run 19's or run 20's database. On run 19's, the clocks, drc,
   power, ir, sdc, constrained and exceptions groups were stopped before their end; on run 20's,
-  only the layout comparison has a result.
+  only the layout comparison and the timing groups (slack, electrical) have a result.
 - The four shorts of run 20 are not explained.
 - Setup (-8.8 ps) and slew (48 pins at SS) after the ECO: the neighbours routed again were not
   timed by the repair. A second ECO round on the routed result has not been run.

@@ -29,8 +29,8 @@ other net is held. On its database every hold check passes in both modes, setup 
 reordered the held wires and the ECO saved that order. With the extraction in a session of its
 own (run 20) the GDS draws every wire again, and 4 shorts between unchanged nets remain. The router's
 peak memory (42.2 GiB in detailed routing, 41.0 GiB in the ECO's routing) is over the limit.
-Figures below name their run: run 20 (the ECO again at 2570bcd, its layout comparison at the
-same commit), run 19 (the ECO on run 18's database: repair at c09e623, routing
+Figures below name their run: run 20 (the ECO again at 2570bcd, its layout comparison and timing
+groups at the same commit), run 19 (the ECO on run 18's database: repair at c09e623, routing
 at f656d97, sign-off groups at f656d97), run 18 (run 17's global routing, detailed routing and
 final stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to global
 routing), run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to
@@ -100,7 +100,9 @@ Open:
   again), 23 at TT and 21 at FF. Every hold check passes. Run 18 read -11.3 ps, hold misses of
   up to 24.6 ps and 121 pins; run 10 read -899.6 ps, -277.7 ps and 1,648 pins. The flow's own
   extraction agreed with sign-off's within 4.9 ps at the worst 200 setup endpoints of run 18.
-  Next: a second ECO round on the routed result, timing the neighbours too.
+  Run 20, the ECO repeated with the extraction in its own session, reads setup -9.0 ps at the
+  same endpoint, 45 slew pins at SS, and every hold check met. Next: a second ECO round on the
+  routed result, timing the neighbours too.
 - Layout after the ECO (run 19): sign-off's routing check finds 16,166 corner-spacing markers
   between held wires, and its layout comparison 22 wire ends that the GDS draws 6 nm short. The
   ECO's own extraction had reordered every wire, and the ECO saved its database from that
