@@ -4,9 +4,9 @@ Cascavel-PCU release 1.0 notes
 Release 1.0 has not been cut. A release is one ``make signoff`` from a clean checkout that ends
 ``SIGNOFF PASS`` in both modes, then ``make handoff`` with both view checks passing, then
 ``signoff run signoff/cascavel_pcu.toml --release``. None of the three has been done at one
-commit: the block is not signed off, and a ``make signoff`` from a clean checkout takes longer
-than the sessions that built it (about 2 h 45 min to global routing, 4 h 17 min of detailed
-routing, about 1 h 15 min for the ECO, and about 2 h of sign-off). These notes give the state
+commit: the block is not signed off, and no ``make signoff`` from a clean checkout has run to its
+end in one go (it needs about 2 h 45 min to global routing, 4 h 17 min of detailed routing,
+about 1 h 15 min for the ECO, and about 2 h of sign-off). These notes give the state
 of the best routed database and its views, so that the chip and tessellator owners can start
 from them, and list what stands between it and the release.
 
