@@ -636,7 +636,23 @@ routed again from their guides, held ones too, with every other net held, for at
 passes (``flow/eco_hold.tcl``); the pass stops the stage if the report names no net for a
 violation, if its count differs from the router's, or if violations remain (FLW-9107, FLW-9109).
 In run 21 one such pass cleared an M3 short between two SRAM output nets in 2 rounds, at
-10.4 GiB. ``PCU_ECO_ROUNDS`` runs the three stages again on the result, up
+10.4 GiB.
+
+The router does not report every rule between a held net's wires and the wires that it draws
+beside them: run 21's ECO routing ended with no violation, and sign-off's routing check listed
+183 markers (corner spacing and end-of-line rules), 180 of them between a held net and a net
+routed again. The last round's result is therefore checked by the router's own rule check
+(``drt::check_drc``) with every net regular again (``flow/eco_check.tcl``). Three things make
+that check usable here. The nets' guides are set aside in memory first, since the check does
+not read them and with them it passed 46 GB and was stopped. The die is checked in tiles of
+40 um, one call each, since one call over the whole block held over 28 GiB. And each tile is
+checked twice, on the global router's GCells of 0.57 um and on GCells of 0.85 um, keeping only
+the markers that both find, because the check makes up markers on the edges of its 7-GCell
+workers: on run 21's database one grid alone gave 449 markers between nets, of which the 266
+that sign-off did not list all lay on those edges. While markers remain, the nets that they
+name are routed again with every other net held (``flow/eco_cleanup.tcl``), and the tiles
+around them are checked again, for at most two passes (``PCU_ECO_CHECK_PASSES``); markers left
+after that stop the flow (FLW-9113). The clean result becomes ``5_route.odb``. ``PCU_ECO_ROUNDS`` runs the three stages again on the result, up
 to three rounds, each with its own files. The ECO is on by default with one round (run 21); a
 second round has reached its routing only once, and stopped there (run 22).
 

@@ -153,16 +153,18 @@ export PCU_DRT_THREADS ?= 14
 # routed block's clock pins had 0.83 of their SS slew at TT.
 # Before the repair, combinational cells on paths under PCU_ECO_VT_MARGIN ps at SS take their
 # super-low-threshold twins (same layout, so no wire changes), and nets with a load pin over
-# PCU_ECO_SLEW_TARGET ps at SS on the extracted wires are repaired one by one with
-# PCU_ECO_SLEW_NET_MARGIN percent off the limit: in run 20 the design repair passed 19 load pins
-# that read 0.321 to 0.343 ns on the extracted wires, and nets routed again near the edits came
-# out with up to a third more resistance. The timing repair swaps no pins: in run 20 a pin swap
+# PCU_ECO_SLEW_TARGET ps at SS on the extracted wires are repaired one by one with at least
+# PCU_ECO_SLEW_NET_MARGIN percent off the limit, more where the estimate reads under the
+# extraction: in run 20 the design repair passed 19 load pins that read 0.321 to 0.343 ns on the
+# extracted wires, and nets routed again near the edits came out with up to a third more
+# resistance. Nets over PCU_ECO_FRAGILE_SLEW ps are held rather than routed again as neighbours. The timing repair swaps no pins: in run 20 a pin swap
 # gained 16 ps on estimated wires and lost 14 of them once routed.
 export PCU_ECO_DESIGN_ARGS ?=
 export PCU_ECO_SETUP_MARGIN ?= 5
 export PCU_ECO_VT_MARGIN ?= 10
 export PCU_ECO_SLEW_TARGET ?= 280
 export PCU_ECO_SLEW_NET_MARGIN ?= 30
+export PCU_ECO_FRAGILE_SLEW ?= 200
 export PCU_ECO_CLOCK_SLEW ?= 64
 export PCU_ECO_SETUP_ARGS ?= -max_iterations 600 -skip_pin_swap
 export PCU_ECO_HOLD_ARGS ?=

@@ -274,25 +274,59 @@ global_route -start_incremental
 # the extraction read over the limit (19 load pins from 0.321 to 0.343 ns at SS kept their
 # nets), while nets that are routed again near the edits came out with up to a third more
 # resistance. Each net with a load pin over PCU_ECO_SLEW_TARGET ps at SS on the extracted
-# wires is therefore repaired on its own, with PCU_ECO_SLEW_NET_MARGIN percent taken off the
-# limit for its estimated tree.
+# wires is therefore repaired on its own. Its margin follows the net: the repair must bring the
+# estimated slew at its worst load pin to 90 percent of the limit, scaled by the estimate's
+# ratio to the extraction there, and takes at least PCU_ECO_SLEW_NET_MARGIN percent off. A flat
+# 30 percent did not reach nets whose estimate reads far under their extraction: run 22 kept
+# net48487, a wire buffer's net to four clock gates' scan enables, at 0.379 ns after two rounds.
+# Nets over PCU_ECO_FRAGILE_SLEW ps that the repair does not change are listed for
+# flow/eco_route.tcl, which holds them rather than routing them again as neighbours: in run 22
+# net37132 (six loads) went from 0.228 ns to 0.335 ns when it was routed again as one.
 set slew_target [env_or PCU_ECO_SLEW_TARGET 280]
-set slew_nets {}
+set fragile_limit [env_or PCU_ECO_FRAGILE_SLEW 200]
+array set extracted {}
+array set worst_pin {}
+set fragile {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
+  set worst 0.0
+  set worst_at ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[llength $pin] && [get_property $pin slew_max] > $slew_target} {
-      lappend slew_nets [$net getName]
-      break
+    if {[llength $pin] && [set slew [get_property $pin slew_max]] > $worst} {
+      set worst $slew
+      set worst_at $pin
     }
   }
+  if {$worst > $slew_target} {
+    set extracted([$net getName]) $worst
+    set worst_pin([$net getName]) $worst_at
+  } elseif {$worst > $fragile_limit} {
+    lappend fragile [$net getName]
+  }
 }
-utl::info FLW 9105 "ECO: [llength $slew_nets] nets with a load pin over $slew_target ps at SS"
-foreach name $slew_nets {
-  rsz::repair_net_cmd [get_nets $name] 0 [env_or PCU_ECO_SLEW_NET_MARGIN 30] 0
+utl::info FLW 9105 "ECO: [array size extracted] nets with a load pin over $slew_target ps at SS,\
+  [llength $fragile] more over $fragile_limit ps"
+if {[array size extracted]} {
+  estimate_parasitics -placement
+  array set estimated {}
+  foreach name [array names extracted] {
+    set estimated($name) [get_property $worst_pin($name) slew_max]
+  }
+  eco_parasitics
+  set base_margin [env_or PCU_ECO_SLEW_NET_MARGIN 30]
+  foreach name [lsort [array names extracted]] {
+    set ratio [expr {$estimated($name) / $extracted($name)}]
+    set margin [expr {min(90, max($base_margin, round(100.0 * (1.0 - 0.9 * $ratio))))}]
+    utl::info FLW 9114 [format "ECO: slew of %s: %.1f ps extracted, %.1f ps estimated, repaired\
+      with %d%% off the limit" $name $extracted($name) $estimated($name) $margin]
+    rsz::repair_net_cmd [get_nets $name] 0 $margin 0
+  }
 }
+set f [open $::env(RESULTS_DIR)/${tag}_eco_fragile.txt w]
+foreach name $fragile { puts $f $name }
+close $f
 
 repair_design {*}[env_or PCU_ECO_DESIGN_ARGS ""]
 report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \

@@ -1,9 +1,10 @@
 # ECO CLEAN-UP ON A ROUTED DATABASE
 # Runs the clean-up pass of flow/eco_hold.tcl on a routed, filled database whose router report
-# still lists violations, and writes the result with its fillers placed again. It served run 21,
-# whose ECO routing ran before the pass was part of flow/eco_route.tcl:
-#   PCU_CLEANUP_IN      database in RESULTS_DIR (5_route.odb)
-#   PCU_CLEANUP_REPORT  the router's violation report of that database
+# or routing check report (flow/eco_check.tcl) lists violations, and writes the result with its
+# fillers placed again. It served run 21, whose ECO routing ran before the pass was part of
+# flow/eco_route.tcl, and serves the routing check's passes (flow/flow.mk):
+#   PCU_CLEANUP_IN      database in RESULTS_DIR
+#   PCU_CLEANUP_REPORT  the violation report of that database
 #   PCU_CLEANUP_OUT     database to write in RESULTS_DIR
 set pcu_flow [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl

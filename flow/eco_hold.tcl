@@ -221,14 +221,18 @@ proc restore_held {} {
 # CLEAN-UP
 # A violation that the schedule leaves may stand between a routed net and a held one, which the
 # router cannot move (run 21: one M3 short between an SRAM output net routed again and its held
-# neighbour, over the last 57 rounds). The nets that the router's report names are then routed
+# neighbour, over the last 57 rounds). The signal nets that a report names are then routed
 # again from their guides, held ones too, with every other net held, for at most
-# PCU_ECO_CLEANUP_PASSES passes. The report is read in full: a violation without a net, or a
-# count that differs from the router's last round (EXPECTED, unless empty), stops the stage.
+# PCU_ECO_CLEANUP_PASSES passes. The report is the router's own or the routing check's
+# (flow/eco_check.tcl); both list each marker's nets as net:NAME, with the name as the database
+# spells it. The report is read in full: a marker without a signal net of the block, or a count
+# that differs from the router's last round (EXPECTED, unless empty), stops the stage. A supply
+# net in a marker is left as it is, and the signal net beside it is routed again.
 proc drc_report_nets {report expected} {
   if {![file exists $report]} {
     utl::error FLW 9107 "no routing violation report $report"
   }
+  set block [ord::get_db_block]
   set f [open $report]
   set markers 0
   set names {}
@@ -238,13 +242,19 @@ proc drc_report_nets {report expected} {
     } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       set found 0
       foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend names $name
-          incr found
+        if {![regexp {^net:(.+)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          close $f
+          utl::error FLW 9107 "$report names $name, which is not a net of the block"
         }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        lappend names $name
+        incr found
       }
       if {!$found} {
-        utl::error FLW 9107 "a routing violation in $report names no net: $line"
+        close $f
+        utl::error FLW 9107 "a routing violation in $report names no signal net: $line"
       }
     }
   }
@@ -263,13 +273,7 @@ proc eco_cleanup {report stem expected} {
     lassign [drc_report_nets $report $expected] markers names
     if {$markers == 0} { return }
     array unset selected
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        utl::error FLW 9107 "routing violation on $name, which the clean-up cannot route again"
-      }
-      set selected($name) 1
-    }
+    foreach name $names { set selected($name) 1 }
     utl::info FLW 9108 "ECO clean-up pass $pass: $markers violations; [join $names {, }]\
       routed again with every other net held"
     array set kept {}

@@ -26,8 +26,10 @@ source $pcu_flow/eco_hold.tcl
 # with the changed nets. Kept as regular nets with their wires among the held ones, they left
 # over 500,000 violations at a fifth of the first round (run 19), against 1,641 for the whole
 # first round with every neighbour held. Clock nets and nets with a non-default rule are held
-# all the same. A neighbour without guides (held in a round before held nets kept theirs) gets
-# guides from its wires first.
+# all the same, and so are the nets that flow/eco.tcl lists as near the slew limit
+# (TAG_eco_fragile.txt), since a net routed again can come out longer (run 22: net37132 from
+# 0.228 to 0.335 ns at SS). A neighbour without guides (held in a round before held nets kept
+# theirs) gets guides from its wires first.
 proc to_route {net} {
   return [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
 }
@@ -84,6 +86,16 @@ proc overlaps_changed_cell {x1 y1 x2 y2} {
   return 0
 }
 
+set fragile_file $::env(RESULTS_DIR)/$::env(PCU_ECO_TAG)_eco_fragile.txt
+if {![file exists $fragile_file]} {
+  utl::error FLW 9115 "no list of nets near the slew limit, $fragile_file"
+}
+array set fragile {}
+set f [open $fragile_file]
+foreach name [split [string trim [read $f]] "\n"] { if {$name ne ""} { set fragile($name) 1 } }
+close $f
+set fragile_held 0
+
 array set kept {}
 array set kept_guides {}
 set shapes 0
@@ -98,7 +110,11 @@ foreach net [$block getNets] {
     if {[to_route $net]} { incr to_route }
     continue
   }
-  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && [near_changed_cell $net]} {
+  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && [near_changed_cell $net]
+      && [info exists fragile([$net getName])]} {
+    incr fragile_held
+  } elseif {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"
+      && ![info exists fragile([$net getName])] && [near_changed_cell $net]} {
     if {![llength [$net getGuides]]} {
       incr made_guides [wire_guides $net]
       incr unguided
@@ -114,7 +130,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 9102 "ECO routing: $to_route nets to route, and $neighbours neighbours of the $changed_cells\
   added, moved or resized cells to route again ($unguided of them without guides, given $made_guides\
-  from their wires); [array size kept] nets held ($shapes shapes, $patches of them patches)"
+  from their wires; $fragile_held more held as near the slew limit); [array size kept] nets held\
+  ($shapes shapes, $patches of them patches)"
 
 wipe_pin_access
 set violations [eco_detailed_route $reports/${stem}_route_drc.rpt]

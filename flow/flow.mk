@@ -40,6 +40,7 @@ $(eval $(call settings,route,ROUTING))
 $(eval $(call settings,droute,DETAILED ROUTING))
 $(eval $(call settings,eco,ECO))
 $(eval $(call settings,eco_route,DETAILED ROUTING))
+$(eval $(call settings,eco_check,DETAILED ROUTING|ECO))
 
 # STAGE INPUTS
 # A fresh checkout gives every file a new date, so the scripts and sources a stage reads are
@@ -61,6 +62,7 @@ $(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl))
 $(eval $(call inputs,eco_extract,flow/eco_extract.tcl))
 $(eval $(call inputs,eco,flow/eco.tcl flow/eco_hold.tcl))
 $(eval $(call inputs,eco_route,flow/eco_route.tcl flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
+$(eval $(call inputs,eco_check,flow/eco_check.tcl flow/eco_cleanup.tcl flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 
 PCU_STAMPS = $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1) $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs
 
@@ -139,8 +141,8 @@ $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,dr
 # since the routed block misses without it (run 18); PCU_ECO=0 passes the routed database on
 # unchanged. Each of PCU_ECO_ROUNDS rounds (at most 3) extracts, repairs and
 # routes the result of the round before it; its files carry its tag (5_4 for the first round,
-# 5_6 for the second, 5_8 for the third), its routing log the next (5_5, 5_7, 5_9), and the last
-# round writes 5_route.odb.
+# 5_6 for the second, 5_8 for the third), and its routing log and result the next (5_5, 5_7,
+# 5_9). The routing check below then writes 5_route.odb.
 PCU_ECO ?= 1
 PCU_ECO_ROUNDS ?= 1
 eco_tag_1 = 5_4
@@ -152,7 +154,7 @@ eco_route_tag_3 = 5_9
 eco_in_1 = 5_3_fillcell.odb
 eco_in_2 = 5_5_eco_route.odb
 eco_in_3 = 5_7_eco_route.odb
-eco_out = $(if $(filter $(1),$(PCU_ECO_ROUNDS)),5_route.odb,$(eco_route_tag_$(1))_eco_route.odb)
+eco_out = $(eco_route_tag_$(1))_eco_route.odb
 eco_env = PCU_ECO_IN=$(eco_in_$(1)) PCU_ECO_TAG=$(eco_tag_$(1)) PCU_ECO_ROUTE_TAG=$(eco_route_tag_$(1)) \
 	PCU_ECO_OUT=$(call eco_out,$(1))
 define eco_round
@@ -172,6 +174,34 @@ ifeq ($(filter $(PCU_ECO_ROUNDS),1 2 3),)
 $(error PCU_ECO_ROUNDS is $(PCU_ECO_ROUNDS); 1, 2 or 3 rounds are named)
 endif
 $(foreach round,$(wordlist 1,$(PCU_ECO_ROUNDS),1 2 3),$(eval $(call eco_round,$(round))))
+
+# Routing check of the last round's result with every net regular (flow/eco_check.tcl). While
+# markers remain, for at most PCU_ECO_CHECK_PASSES passes, the nets that they name are routed
+# again with every other net held (flow/eco_cleanup.tcl, one router pass), and the result is
+# checked again in the tiles around them. A clean result becomes 5_route.odb; markers left after the last pass stop the
+# flow, with their report kept.
+PCU_ECO_CHECK_PASSES ?= 2
+eco_last = $(call eco_out,$(PCU_ECO_ROUNDS))
+$(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/$(eco_last) $(call PCU_STAMPS,eco_check)
+	@set -e; in=$(eco_last); pass=0; around=; \
+	while :; do \
+	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_eco_check$$pass \
+	    PCU_CHECK_IN=$$in PCU_CHECK_STEM=5_eco_check$$pass PCU_CHECK_AROUND=$$around; \
+	  markers=$$(cat $(PCU_REPORTS)/5_eco_check$$pass.count); \
+	  if [ "$$markers" = 0 ]; then \
+	    cp $(PCU_RESULTS)/$$in $@.new && cp $(PCU_RESULTS)/$${in%.odb}.sdc $(PCU_RESULTS)/5_route.sdc; \
+	    mv $@.new $@; exit 0; \
+	  fi; \
+	  if [ $$pass -ge $(PCU_ECO_CHECK_PASSES) ]; then \
+	    echo "[ERROR FLW-9113] $$markers routing check markers left after $$pass clean-up passes:\
+	      $(PCU_REPORTS)/5_eco_check$$pass.rpt, on $$in"; exit 1; \
+	  fi; \
+	  pass=$$((pass + 1)); \
+	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_eco_clean$$pass \
+	    PCU_CLEANUP_IN=$$in PCU_CLEANUP_REPORT=$(PCU_REPORTS)/5_eco_check$$((pass - 1)).rpt \
+	    PCU_CLEANUP_OUT=5_eco_clean$$pass.odb PCU_ECO_CLEANUP_PASSES=1; \
+	  in=5_eco_clean$$pass.odb; around=$(PCU_REPORTS)/5_eco_check$$((pass - 1)).rpt; \
+	done
 else
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/5_3_fillcell.odb
 	$(ORFS) do-5_route do-5_route.sdc
