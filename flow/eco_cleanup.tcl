@@ -6,6 +6,8 @@
 #   PCU_CLEANUP_IN      database in RESULTS_DIR
 #   PCU_CLEANUP_REPORT  the violation report of that database
 #   PCU_CLEANUP_OUT     database to write in RESULTS_DIR
+#   PCU_CLEANUP_CHECKED 1 when a routing check follows, which then judges the violations that
+#                       the router leaves (else they stop the stage)
 set pcu_flow [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 proc env_or {name value} {
@@ -18,5 +20,5 @@ array set kept_guides {}
 set patches 0
 remove_fillers
 set stem [file rootname $::env(PCU_CLEANUP_OUT)]
-eco_cleanup $::env(PCU_CLEANUP_REPORT) $stem ""
+eco_cleanup $::env(PCU_CLEANUP_REPORT) $stem "" [expr {[env_or PCU_CLEANUP_CHECKED 0] ? 0 : 1}]
 eco_finish [file dirname $::env(PCU_CLEANUP_REPORT)] $stem $::env(PCU_CLEANUP_OUT)

@@ -223,7 +223,8 @@ proc restore_held {} {
 # router cannot move (run 21: one M3 short between an SRAM output net routed again and its held
 # neighbour, over the last 57 rounds). The signal nets that a report names are then routed
 # again from their guides, held ones too, with every other net held, for at most
-# PCU_ECO_CLEANUP_PASSES passes. The report is the router's own or the routing check's
+# PCU_ECO_CLEANUP_PASSES passes. Violations left then stop the stage, unless STRICT is 0, when a
+# routing check follows (flow/flow.mk) that finds them again. The report is the router's own or the routing check's
 # (flow/eco_check.tcl); both list each marker's nets as net:NAME, with the name as the database
 # spells it. The report is read in full: a marker without a signal net of the block, or a count
 # that differs from the router's last round (EXPECTED, unless empty), stops the stage. A supply
@@ -264,7 +265,7 @@ proc drc_report_nets {report expected} {
   }
   return [list $markers [lsort -unique $names]]
 }
-proc eco_cleanup {report stem expected} {
+proc eco_cleanup {report stem expected {strict 1}} {
   global kept kept_guides
   set block [ord::get_db_block]
   set passes [env_or PCU_ECO_CLEANUP_PASSES 2]
@@ -297,7 +298,10 @@ proc eco_cleanup {report stem expected} {
     restore_held
   }
   lassign [drc_report_nets $report $expected] markers names
-  if {$markers} {
+  if {$markers && !$strict} {
+    utl::info FLW 9116 "$markers routing violations left after $passes clean-up passes, for the\
+      routing check that follows: [join $names {, }]"
+  } elseif {$markers} {
     orfs_write_db $::env(RESULTS_DIR)/${stem}_violations.odb
     utl::error FLW 9109 "$markers routing violations left after $passes clean-up passes\
       (${stem}_violations.odb kept)"

@@ -199,7 +199,7 @@ $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/$(eco_last) $(call PCU_STAMPS,eco_che
 	  pass=$$((pass + 1)); \
 	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_eco_clean$$pass \
 	    PCU_CLEANUP_IN=$$in PCU_CLEANUP_REPORT=$(PCU_REPORTS)/5_eco_check$$((pass - 1)).rpt \
-	    PCU_CLEANUP_OUT=5_eco_clean$$pass.odb PCU_ECO_CLEANUP_PASSES=1; \
+	    PCU_CLEANUP_OUT=5_eco_clean$$pass.odb PCU_ECO_CLEANUP_PASSES=1 PCU_CLEANUP_CHECKED=1; \
 	  in=5_eco_clean$$pass.odb; around=$(PCU_REPORTS)/5_eco_check$$((pass - 1)).rpt; \
 	done
 else
