@@ -651,10 +651,12 @@ the markers that both find, because the check makes up markers on the edges of i
 workers: on run 21's database one grid alone gave 449 markers between nets, of which the 266
 that sign-off did not list all lay on those edges. While markers remain, the nets that they
 name are routed again with every other net held (``flow/eco_cleanup.tcl``), and the tiles
-around them are checked again, for at most two passes (``PCU_ECO_CHECK_PASSES``); markers left
-after that stop the flow (FLW-9113). The clean result becomes ``5_route.odb``. ``PCU_ECO_ROUNDS`` runs the three stages again on the result, up
-to three rounds, each with its own files. The ECO is on by default with one round (run 21); a
-second round has reached its routing only once, and stopped there (run 22).
+around them are checked again, for at most three passes (``PCU_ECO_CHECK_PASSES``); markers left
+after that stop the flow (FLW-9113). The clean result becomes ``5_route.odb``. On run 22's
+second round the check listed 220 markers, and three passes took them to 23, 1 and none.
+``PCU_ECO_ROUNDS`` runs the three stages again on the result, up to three rounds, each with its
+own files. The ECO is on by default with one round (run 21); run 22 routed a second round, and
+run 23 ran a third round's repair stage only.
 
 Status
 ------

@@ -178,9 +178,10 @@ $(foreach round,$(wordlist 1,$(PCU_ECO_ROUNDS),1 2 3),$(eval $(call eco_round,$(
 # Routing check of the last round's result with every net regular (flow/eco_check.tcl). While
 # markers remain, for at most PCU_ECO_CHECK_PASSES passes, the nets that they name are routed
 # again with every other net held (flow/eco_cleanup.tcl, one router pass), and the result is
-# checked again in the tiles around them. A clean result becomes 5_route.odb; markers left after the last pass stop the
-# flow, with their report kept.
-PCU_ECO_CHECK_PASSES ?= 2
+# checked again in the tiles around them. A clean result becomes 5_route.odb; markers left
+# after the last pass stop the flow, with their report kept. Run 22 went from 220 markers to
+# 23, 1 and none in three passes.
+PCU_ECO_CHECK_PASSES ?= 3
 eco_last = $(call eco_out,$(PCU_ECO_ROUNDS))
 $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/$(eco_last) $(call PCU_STAMPS,eco_check)
 	@set -e; in=$(eco_last); pass=0; around=; \
