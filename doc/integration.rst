@@ -35,7 +35,7 @@ Pin map
 
 Every signal pin is 0.4 um deep, at the layer's minimum width, and reaches the edge. The table
 gives the groups in block coordinates, read from the LEF of run 19's database (the same as run
-10's and run 21's). The pins are
+10's, run 21's and run 22's: the pin sections of run 21's and run 22's LEFs are identical). The pins are
 placed by the floorplan script, so they do not move between runs of this floorplan. The exact
 rectangles are in the LEF.
 
@@ -99,38 +99,40 @@ clocked pins.
 ==========  ===========  ==========  ==================
 Corner      Clock        Mean        Range
 ==========  ===========  ==========  ==================
-SS          core_clk     483.4 ps    483 to 574 ps
+SS          core_clk     484.2 ps    483 to 574 ps
 SS          cfg_clk      68.6 ps     not read
-FF          core_clk     288.6 ps    291 to 338 ps
-FF          cfg_clk      44.7 ps     not read
+FF          core_clk     289.1 ps    291 to 338 ps
+FF          cfg_clk      44.8 ps     not read
 ==========  ===========  ==========  ==================
 
-The means come from run 21's views (the ECO on run 18's routed block, with its clean-up pass;
-run 19's views gave 480.8 ps and 287.1 ps). The ranges are the flow's clock report on run 19's
-database with its own extraction and the SDC's derates, over the ``core_clk`` register and SRAM
-clock pins; that report does not list ``cfg_clk``, and it was not run on run 21's database. Run
-10's views gave 546.8 ps and 336.2 ps for ``core_clk``.
+The means come from run 22's views (a second ECO round on run 21's result, cleaned by the
+routing check's passes; run 21's views gave 483.4 ps and 288.6 ps, run 19's 480.8 ps and 287.1
+ps). The ranges are the flow's clock report on run 19's database with its own extraction and the
+SDC's derates, over the ``core_clk`` register and SRAM clock pins; that report does not list
+``cfg_clk``, and it was not run on run 21's or run 22's database. Run 10's views gave 546.8 ps
+and 336.2 ps for ``core_clk``.
 
-Against the budgets, run 21's views give the following at the block's pins (``make
+Against the budgets, run 22's views give the following at the block's pins (``make
 handoff-check``):
 
 =======  ===============================  ============  ==========================
 Corner   Ports                            Check         Worst slack, misses
 =======  ===============================  ============  ==========================
-SS       ``hdr_*``, ``pt_*``              setup         +75.0 ps
-SS       ``hdr_*``, ``pt_*``              hold          -4.2 ps, 5 ports (``pt_data``)
-SS       ``srv_*``                        setup, hold   +108.8 ps, +98.4 ps
-SS       ``reg_*``, scan, resets          setup, hold   met, least +25.1 ps (scan setup)
-FF       ``hdr_*``, ``pt_*``              setup, hold   +225.3 ps, +2.9 ps
-FF       ``srv_*``                        setup, hold   +343.9 ps, +19.0 ps
+SS       ``hdr_*``, ``pt_*``              setup         +75.4 ps
+SS       ``hdr_*``, ``pt_*``              hold          -4.8 ps, 6 ports (``pt_data``)
+SS       ``srv_*``                        setup, hold   +108.5 ps, +99.1 ps
+SS       ``reg_*``, scan, resets          setup, hold   met, least +24.7 ps (scan setup)
+FF       ``hdr_*``, ``pt_*``              setup, hold   +225.2 ps, +2.6 ps
+FF       ``srv_*``                        setup, hold   +343.7 ps, +18.6 ps
 FF       ``reg_*``, scan, resets          setup, hold   met, least +18.7 ps (register hold)
 =======  ===============================  ============  ==========================
 
-Five point-port inputs miss hold at SS by up to 4.2 ps against a neighbour whose data changes
-right at the clock (``pt_data[371]`` -4.2 ps, ``[241]`` -3.5, ``[446]`` -2.4, ``[304]`` and
-``[476]`` -0.8; run 19's views missed by up to 3.0 ps at five ``pt_data`` ports too). Sign-off's
-flat timing of the same database puts the least hold slack at SS at +7.2 ps; the gap between
-the two was not traced. Run 10's views had missed by up to 121.9 ps (setup) and 117.7 ps (hold)
+Six point-port inputs miss hold at SS by up to 4.8 ps against a neighbour whose data changes
+right at the clock (``pt_data[371]`` -4.8 ps, ``[241]`` -4.2, ``[383]`` and ``[446]`` -3.3,
+``[304]`` and ``[476]`` -2.2; run 21's views missed by up to 4.2 ps at five of them, run 19's by
+up to 3.0 ps). Sign-off's flat timing of the same database puts the least hold slack at SS at
++5.9 ps, with the specification's driver on every input, which the budget SDC of the views
+leaves out; the gap between the two was not traced further. Run 10's views had missed by up to 121.9 ps (setup) and 117.7 ps (hold)
 on the west edge, from a port skew of 118.6 ps that the tree no longer has.
 
 Power
@@ -240,7 +242,7 @@ File                         Content
 The timing models come from OpenROAD's ``write_timing_model``, which sets the SDC's derates
 aside while it measures. Each model is therefore moved, port by port and edge by edge, to the
 flat netlist's slack with the sign-off derates (5% on every cell and net, 10% on the SRAMs),
-timed against the budget SDC. On run 21 that moved arcs by up to 48.7 ps (run 10: 52 ps). A
+timed against the budget SDC. On run 22 that moved arcs by up to 48.7 ps (run 10: 52 ps). A
 clock-to-output arc
 holds one table for early and late delays, so the SS model carries the late delays (setup) and
 the FF model the early ones (hold). Output hold is read from the FF model and output setup from
@@ -258,8 +260,8 @@ worst were +50.2 ps (hold at SS) and +218.8 ps (setup at FF).
   shape of the block lies under it and every survivor pin faces it, and times every port
   against the budget SDC. It fails on any miss and lists the ports.
 
-On run 21's views (database ``6_final.odb`` of run 21, sha256 ``df0fbd3f...``), the view check
-passes and the boundary check passes at FF and fails at SS on the five hold misses above. Run
-21's GDS passes sign-off's layout comparison, but its routing check lists 183 markers and its
-DRC 2 (run 21 record), so its GDS view is not yet the one to integrate. On run 19's views the
-two checks gave the same verdicts.
+On run 22's views (database ``6_final.odb`` of run 22, sha256 ``d3d8a180...``), the view check
+passes and the boundary check passes at FF and fails at SS on the six hold misses above. The
+GDS passes sign-off's routing check, DRC and layout comparison in its whole run on that
+database (run 22 record), so it is the GDS view to integrate; the block is not signed off (slew,
+clock slew and mutants are open, see the release notes). On run 21's and run 19's views the two checks gave the same verdicts.

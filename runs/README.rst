@@ -29,19 +29,20 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `18 <18_routing_rounds.rst>`_      GDS, groups      -11.3     -0.011       -4.1           0         0     22,672
 `19 <19_eco.rst>`_                 ECO, groups      -8.8      -0.009       +7.3           0         none  22,727
 `21 <21_eco_rounds.rst>`_          ECO, whole run   +2.2      0.0          +4.4           not read  2     22,467
-`22 <21_eco_rounds.rst>`_          ECO round 2      not read  not read     not read       not read  none  not read
+`22 <22_routing_check.rst>`_       ECO 2, sign-off  +10.1     0.0          +2.7           not read  0     22,485
+`23 <22_routing_check.rst>`_       ECO 3, repair    +8.4      0.0          +10.0, SS+FF   not read  none  not read
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
 Run 12's to 15's figures are the flow's, with global-route parasitics and both corners in one
 session, before their repair after global routing, which stopped on congestion in run 12, did
 not finish in run 13, took run 14's tree to -95.2 ps (run 14b) and had not finished in run 15
 (see their records). Run 16 repeats run 15, and its figures are read after that repair, with
-global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 19 ran the ECO on run 18's routed block, and its figures are the sign-off command's groups on its final database, run one by one; its DRC group was stopped before its end (its layout checks fail, see its record). Run 21 ran the ECO again with held patches, threshold swaps and net-by-net slew repair, and a clean-up pass; its figures are the sign-off command's whole run on its final database (its timing from the groups run before the clean-up, which changed the wires of two nets), its hold figure is at FF (+7.2 ps at SS), and its DRC column counts the judged markers. Run 22, a second ECO round on run 21's result, stopped in its routing; its repair's own figures are in the record. Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
+global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 19 ran the ECO on run 18's routed block, and its figures are the sign-off command's groups on its final database, run one by one; its DRC group was stopped before its end (its layout checks fail, see its record). Run 21 ran the ECO again with held patches, threshold swaps and net-by-net slew repair, and a clean-up pass; its figures are the sign-off command's whole run on its final database (its timing from the groups run before the clean-up, which changed the wires of two nets), its hold figure is at FF (+7.2 ps at SS), and its DRC column counts the judged markers. Run 22 routed a second ECO round on run 21's result and cleaned it with the routing check's passes; its figures are the sign-off command's whole run on its final database (at d2a8b5a, after the routing check; its hold figure is at FF, +5.9 ps at SS, and its DRC column counts the judged markers). Run 23 ran a third round's repair stage only, and its figures are the repair's own after it, with the round's extraction for unchanged nets and placement estimates for changed ones. Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
 nets that it changed, read before the block was routed again.
 
-``signoff.csv`` is generated: ``signoff run --record`` writes it from its whole run (run 10's
-second whole run at afa1c00), and the sign-off check ``record`` holds later whole runs to within
-2% of it.
+``signoff.csv`` is generated: ``signoff run --record`` writes it from its whole run (now run 22's
+whole run at d2a8b5a, through ``make signoff-run``; before it run 21's and run 10's), and the
+sign-off check ``record`` holds a later whole run without ``--record`` to within 2% of it.
 
 Run 10 is the first run to reach GDS. Its timing and DRC figures are the sign-off command's, with
 extracted wires, and its DRC column counts the deck's markers on the windows it sampled (the
@@ -81,6 +82,7 @@ Run 19's database, one SI disconnected   ``FAIL scan: chain 3 does not run from 
 Router report, a violation without net   ``[ERROR FLW-9107] a routing violation in bad1.rpt names no net`` (ECO clean-up)
 Run 21's router report, count of 2       ``[ERROR FLW-9107] ... lists 1 violations, the router counted 2`` (ECO clean-up)
 Router report missing                    ``[ERROR FLW-9107] no routing violation report nothere.rpt`` (ECO clean-up)
+Run 21's database, two 40 um tiles       routing check: ``26 markers in 2 tiles`` (sign-off's 26 there); the flow's loop routes them again
 =======================================  ============================================================================================
 
 Run 01 also failed the flow checks on real faults of the flow (see its record).
@@ -91,5 +93,7 @@ short, ``reset_sim`` on a copy of the register bridge whose ``reg_ack`` has no r
 ``slvt_share.py`` on a netlist with every RVT cell renamed SLVT (85.9%). ``flow/scan_stitch.tcl``
 stops when it finds a ``scan_out`` driven by anything but a tie cell, as on a second run over its
 own output. The ECO's own stops were met on real runs: FLW-9092 (nets without guides) stopped
-three trials of run 22's repair, and FLW-9093 (nets left unrouted) its routing; FLW-9098,
-FLW-9100, FLW-9103, FLW-9106 and FLW-9109 have not been seen to stop a run.
+three trials of run 22's repair, and FLW-9093 (nets left unrouted) its routing; FLW-9109 (the
+router's violations left after a clean-up) stopped run 22's first clean-up stage, and FLW-9113
+(markers left after the routing check's last pass) its loop at two passes. FLW-9098, FLW-9100,
+FLW-9103, FLW-9106, FLW-9111, FLW-9115 and FLW-9116 have not been seen to stop or act in a run.

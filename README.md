@@ -20,27 +20,33 @@ routing of the critical nets first, a trim of every register group after the tre
 trunks at the layers' own width, detailed routing one round at a time). Run 18 routed the
 current RTL in detail to no violation and passed routing, DRC and the layout comparison, with
 setup -11.3 ps at one endpoint, hold misses of 4 to 25 ps from input ports and 121 pins over
-the slew limit. The ECO on that routed block (runs 19 to 21: repair with the block's own
+the slew limit. The ECO on that routed block (runs 19 to 22: repair with the block's own
 extraction, threshold swaps that move no wire, net-by-net slew repair, placement of only the new
 and resized cells, routing of only the changed nets and their neighbours while every other net
-is held with its patches, then a clean-up pass on what the router left) brought run 21 to every
-setup and hold check met at SS, TT and FF in both modes (least +2.2 ps setup at SS, +4.4 ps hold
-at FF) and a clean layout comparison; 12 pins remain over the slew limit at SS, and sign-off's
-routing check finds 183 markers and its DRC 2, between held nets and nets that the ECO routed
-again, which the router did not count. A second ECO round (run 22) stopped in its routing. The
-router's peak memory (42.2 GiB in detailed routing, 41.3 GiB in the ECO's routing) is over the
-limit. The whole sign-off run on run 21's final database (at 9d696e3) ends `SIGNOFF OPEN`: 22
-groups pass, every timing group among them but electrical and clocks (3 clock pins over 60 ps at
-TT, worst 62.4 ps), and routing, DRC and mutants are open; the project's own checks pass on it.
-Figures below name their run: run 22 (second ECO round, 207546d and 9d696e3), run 21 (the ECO
-at 4f4cdd5 with the clean-up pass of 5a637a3, sign-off groups at 4f4cdd5 and the whole run at
-9d696e3), run 20 (the ECO at 2570bcd), run 19 (the ECO on run 18's database: repair at c09e623,
-routing at f656d97), run 18 (run 17's global routing, detailed routing and final stages from
-fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to global routing), run 16 (flow
-of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run 13 (ee9daa2
-to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09, and the CI trials
-at c914c5e, 6403571, e169814, 63ed36e, ec879da, 34fe05a and c885c13. Every open item is listed in
-`signoff/pending`, and `doc/release.rst` gives the state of release 1.0, which has not been cut.
+is held with its patches) met every setup and hold check, but left markers between held nets
+and nets routed again that the router did not count (run 21: 183 in sign-off's routing check,
+2 in its DRC). The router's own rule check, run in tiles with every net regular, lists all of
+those markers, and, run on two GCell grids and kept where both agree, exactly sign-off's markers
+in the two tiles compared; the flow now checks the ECO's result so and routes the nets of each
+marker again until none is left (run 22: 220 markers, then 23, 1 and none in three
+passes). The whole sign-off run on run 22's final database (at d2a8b5a, beside the locked
+limits) ends `SIGNOFF OPEN` in 1 h 35 min: 25 groups pass, routing, DRC, the layout comparison
+and every setup and hold check among them. Still open: 9 pins over the slew limit at SS on two
+nets, 10 clock pins over 60 ps at TT (worst 77.5 ps; clock nets that the ECO routes again lose
+their upper layers), the mutant figure (tool row), the router's peak memory (39.4 GiB, 42.3 GB,
+in run 22's ECO routing) and the verdict latency. A third ECO round's repair stage (run 23)
+buffers both slew nets; it was not routed. Figures below name their run: run 23 (repair stage
+at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
+fixes, routing check and clean-up passes at b2cde21 and 51ce8b7, whole sign-off run at d2a8b5a),
+run 21 (the ECO at 4f4cdd5 with the clean-up pass of 5a637a3, sign-off groups at 4f4cdd5 and the
+whole run at 9d696e3), run 20 (the ECO at 2570bcd), run 19 (the ECO on run 18's database: repair
+at c09e623, routing at f656d97), run 18 (run 17's global routing, detailed routing and final
+stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to global routing),
+run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run
+13 (ee9daa2 to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09, and the
+CI trials at c914c5e, 6403571, e169814, 63ed36e, ec879da, 34fe05a, c885c13 and 51ce8b7. Every
+open item is listed in `signoff/pending`, and `doc/release.rst` gives the state of release 1.0,
+which has not been cut.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model with
@@ -61,10 +67,9 @@ Closed:
 - Readiness rule for `hdr_ready` and `pt_ready` in `doc/interface.rst`, checked every cycle by
   the testbench. It catches one more mutant (24 of 30).
 - Hand-off views (`make handoff`) and their two checks (`make handoff-check`), each seen to fail
-  on a damaged copy, with `doc/integration.rst`. On run 21's database the view check passes, and
-  the boundary check passes at FF and fails at SS on five `pt_data` inputs (hold up to -4.2 ps
-  against their budget); run 21's GDS view is not yet fit to integrate (its routing check and
-  DRC list markers).
+  on a damaged copy, with `doc/integration.rst`. On run 22's database the view check passes, and
+  the boundary check passes at FF and fails at SS on six `pt_data` inputs (hold up to -4.8 ps
+  against their budget; run 21's views: five, -4.2 ps).
 - Scan: every flop is a scan flop, stitched by location into eight chains before the tree and
   relinked by clock leaf after it. The floorplan check follows every chain.
 - Review rows 13 and 15 have directed runs (`make directed`, in CI) that reach their cases,
@@ -74,18 +79,23 @@ Closed:
 - Routed layout (run 18): detailed routing ends with no violation, and sign-off's routing,
   DRC (on the 212 windows that the deck draws) and layout against netlist checks pass on the
   final database, as do its placement, grid, macro, size, structure, equivalence and crossing
-  checks. Run 10's markers and shorts at the notch edge are gone. (Run 21's ECO database fails
-  routing and DRC; see Open.)
-- Setup and hold in both modes (run 21): every setup, hold and pulse-width check of sign-off
-  passes at SS, TT and FF in `func` and `shift` after the ECO (least setup +2.2 ps at SS, least
-  hold +4.4 ps at FF and +7.2 ps at SS), in the whole sign-off run on its final database; the
-  gate-level simulation, the RTL comparison, equivalence, power and IR drop pass there too.
-- Layout comparison after the ECO (run 21): no short, no open, every wire of the database in
-  the GDS; the held wires now carry their patch rectangles, which cleared run 20's four shorts.
-- The project's own checks on the routed block (run 21, after the whole sign-off run): SLVT
-  share 11.9% (19,383 of 163,209 cells), scan shift of all eight chains, the four-state reset
+  checks. Run 10's markers and shorts at the notch edge are gone.
+- Layout after the ECO (run 22): the routing check of the ECO's result (`flow/eco_check.tcl`,
+  the router's rule check in 40 um tiles on two GCell grids with every net regular) lists exactly
+  the markers that sign-off's routing check listed on run 21 in the tiles compared, and its
+  clean-up passes took run 22's 220 markers to none. Sign-off's whole run on the result passes
+  its routing check (6 of 6 items) and DRC (3 of 3), where run 21 had 183 and 2 markers.
+- Setup and hold in both modes (run 22): every setup, hold and pulse-width check of sign-off
+  passes at SS, TT and FF in `func` and `shift` (least setup +10.1 ps at SS, least hold +2.7 ps at FF and +5.9 ps at SS), in the whole sign-off run on its
+  final database; the gate-level simulation, the RTL comparison, equivalence, power and IR drop
+  pass there too. Run 21's whole run had +2.2 ps setup at SS and +4.4 ps hold at FF.
+- Layout comparison after the ECO (runs 21 and 22): no short, no open, every wire of the
+  database in the GDS; the held wires carry their patch rectangles, which cleared run 20's four
+  shorts.
+- The project's own checks on the routed block (run 22, after the whole sign-off run): SLVT
+  share 11.9% (19,394 of 163,384 cells), scan shift of all eight chains, the four-state reset
   simulation, and the floorplan and chains check (utilization 47.1%), whose chain walk passes up
-  to 32 buffers (it stopped at 8, and the routed block has 9 before `scan_out[0]`).
+  to 32 buffers.
 - Review row 1: the congestion maps after global routing (run 16 and run 17 records).
 - The project's own checks, each seen to fail on a damaged input: four-state reset simulation,
   floorplan with scan chains and pin-to-strap spacing, SLVT share, scan shift simulation, rates,
@@ -97,30 +107,22 @@ Closed:
   empty HOME took 18 min 30 s with nothing else running (11 passed, 0 failed); the flow lane
   sets the time (882 s from synthesis to legal placement). The trial of ec879da took 18 min 48 s
   (11 passed, 0 failed) beside run 20's routing. The trial of 34fe05a took 16 min 29 s (11
-  passed, 0 failed) beside the end of run 21's whole sign-off run, and the trial of c885c13
-  16 min 38 s (11 passed, 0 failed) with nothing else running. The trial of 63ed36e took 16 min 37 s
+  passed, 0 failed) beside the end of run 21's whole sign-off run, the trial of c885c13
+  16 min 38 s (11 passed, 0 failed) with nothing else running, and the trial of 51ce8b7 18 min
+  23 s (11 passed, 0 failed) beside run 22's second clean-up pass. The trial of 63ed36e took 16 min 37 s
   (11 passed, 0 failed) beside the flow's final report. The trial of a84dabc took 17 min
   42 s beside a global-routing run. Run one after another, the steps took 26 minutes (trial of
   513b78e).
 
 Open:
-- Slew after the ECO (run 21): 12 pins over the 320 ps limit at SS (worst 381.7 ps at the scan
-  enable of `front.g_lane[3].bound_lane.pair_gate`), 7 at TT and 5 at FF, on three nets; run 20
-  had 45 at SS, run 18 121, run 10 1,648. The ECO repaired the 155 nets over 280 ps at SS on
-  run 18's extraction; the rest came from nets routed again beside the edits. A second ECO round
-  (run 22) repaired 34 nets over 280 ps on run 21's extraction, but its routing stopped with 10
-  nets left without guides (FLW-9093); the cause (nets of threshold-swapped cells losing their
-  wires under the incremental global router) is fixed, and the round's repair stage passes
-  since, but its routing has not run again.
-- Routing and DRC after the ECO (run 21): sign-off's routing check lists 183 markers (corner
-  spacing, end-of-line keep-out and spacing) and its DRC 2 (M4.S.2, at one of them), where the
-  router counted none; 180 of them lie between a held net and a net that the ECO routed again
-  or added. The held nets reach the router as special wires, and that it does not check their
-  line ends and corners against the wires that it draws is the suspected cause, not shown. The
-  router's own check of the whole block with every net regular passed 46 GB and was stopped by
-  the kernel. Next: that check with only the nets near the routed ones made regular, feeding
-  the clean-up pass, which already clears what the router itself reports (run 21: one short, 2
-  rounds, 10.4 GiB). Run 18's routed block, before the ECO, passed both checks.
+- Slew after the ECO (run 22): 9 pins over the 320 ps limit at SS (worst 379.1 ps at the scan
+  enable of `front.g_lane[3].bound_lane.pair_gate`), 9 at TT and 3 at FF, on two nets; run 21
+  had 12 at SS, run 20 45, run 18 121, run 10 1,648. `net48487` (a wire buffer's net to four
+  clock gates) kept its slew through two rounds at a 30 percent margin, because the repair's
+  estimate of it reads 163.5 ps against 379.1 ps extracted; `net37132` rose from 228 to 334.6
+  ps when it was routed again as a neighbour. The flow now sets each net's margin from its
+  estimate-to-extraction ratio and holds nets over 200 ps rather than routing them again as
+  neighbours; a third round's repair stage (run 23) buffers both nets, and it was not routed.
 - Clocks. Port skew was 118.6 ps at SS in run 10 against 55.6 ps. With the trim after the tree
   (`flow/port_tree.tcl`), run 15's port registers spread over 35.7 ps at SS and 30.6 ps at FF,
   and all core_clk registers over 81.3 ps at SS (run 14: 188.4 ps), with placement wires. With
@@ -137,7 +139,13 @@ Open:
   of 69.5 ps at SS (44 pins over 60 ps) and a port spread of 50.6 ps. On run 21's database,
   after the same resizing, sign-off's clocks check passes port skew and pulse width and misses
   the clock slew at TT at 3 of 18,131 pins (worst 62.4 ps at
-  `front.verdict.g_carry.g_stage[0].stage_q[109]`).
+  `front.verdict.g_carry.g_stage[0].stage_q[109]`). Run 22's second round gave four more
+  drivers the next size, and its whole sign-off run misses at 10 pins (worst 77.5 ps at
+  `front.verdict.carried[14]`): the incremental global router routed those clock nets again on
+  M1 to M3 (one had 104 um on M6 and M7, and got 65 um on M2 and M3), below the clock layers.
+  Keeping a net's guides does not bring them back (tried in run 23's repair stage); the next
+  step is to hold a rerouted clock net's guides to M4 and up away from its pins, or no clock
+  resizing after the first round.
 - Detailed routing memory. The router keeps the nets of a whole batch of 1,024 workers until
   the batch ends. Run 18 ran the router's own schedule round by round (workers of 5 GCells, 14
   threads, jemalloc) on run 17's global routes to the end: eight rounds, 252.6 minutes, no
@@ -147,10 +155,10 @@ Open:
   change a batch's height. The count of violations does: the third round, which also rips up
   every net, started from 11,516 violations and held 24.6 GiB, against 81,436 and 42.0 GiB for
   the second. The ECO's routing holds every unchanged net as special wires and still peaked at
-  41.0 GiB (run 19) and 41.3 GiB (run 21, 9,837 nets routed); its second round, with 2,437 nets
-  routed, reached 39.4 GiB (run 22), and the clean-up pass, with two, 10.4 GiB, so the peak
-  follows how much of the die the routed nets reach; with no net held, its first batch passed
-  44 GiB. The next step is a first
+  41.0 GiB (run 19) and 41.3 GiB (run 21, 9,837 nets routed); its second round, with 2,292 nets
+  routed, reached 39.4 GiB (42.3 GB, run 22), and the routing check's clean-up passes 33.7, 16.9
+  and 10.4 GiB with 216, 27 and 2 nets, so the peak follows how much of the die the routed nets
+  reach; with no net held, its first batch passed 44 GiB. The next step is a first
   round with fewer M2 end-of-line keep-outs, and a stage that does not load the Liberty files
   (0.56 GiB).
 - Verdict bound: `make liveness-misses` runs seeds 10 and 27 at SLOTS 24, where a last point
@@ -171,14 +179,16 @@ Open:
   read from the RTL, which the verification notes list. Tried again in the whole sign-off run
   on run 21 (at 9d696e3): the same six survive and the figure stays 24 of 30; the check now
   proves one other mutant (27) equivalent.
-- ECO stops not yet seen: FLW-9098, FLW-9100, FLW-9103, FLW-9106 and FLW-9109 have not stopped
-  a run; FLW-9092 and FLW-9093 stopped run 22's trials, and the clean-up's report reader
-  (FLW-9107) fails on three made-up reports.
+- ECO stops not yet seen: FLW-9098, FLW-9100, FLW-9103, FLW-9106, FLW-9111, FLW-9115 and
+  FLW-9116 have not stopped or acted in a run; FLW-9092 and FLW-9093 stopped run 22's trials,
+  FLW-9109 its first clean-up stage and FLW-9113 its routing check's loop at two passes, and the
+  clean-up's report reader (FLW-9107) fails on three made-up reports.
 - Build time: a whole `make signoff` from a clean checkout needs about 2 h 45 min to global
-  routing (run 17), 4 h 17 min of detailed routing (run 18), about 1 h 15 min for the ECO (run
-  21: 10 minutes of repair, 60 of routing), about 20 minutes to the final database and GDS, and
-  about 2 hours of sign-off (run 21's whole run at 10 jobs). No such build has
-  run to its end in one go.
+  routing (run 17), 4 h 17 min of detailed routing (run 18), about 1 h 15 min for the ECO's
+  first round (run 21: 10 minutes of repair, 60 of routing), about 2 hours for the routing check
+  and its passes (run 22, at 8 threads), about 20 minutes to the final database and GDS, and
+  about 1 h 35 min of sign-off (run 22's whole run at 10 jobs). No such build has run to its end
+  in one go; run 22 was built stage by stage, with its check loop partly by hand.
 - Review row 4: on run 10, 17 of 84 `srv_ready` paths miss the 445 ps budget at SS (worst
   -47.6 ps, at an output-queue gate enable).
 
@@ -186,22 +196,22 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | met: least setup slack +2.2 ps at SS in both modes after the ECO (sign-off's whole run); -8.8 ps at one endpoint after run 19's ECO; -11.3 ps on run 18's routed block before it; +4.2 ps with global routes after their repair (-42.5 ps before it); +19.6 ps in run 16 with double-width clock trunks; -899.6 ps on run 10's routed block (2,495 endpoints) | run 21; run 19; run 18; run 17; run 16; run 10 |
-| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | 163,209 standard cells besides taps and fill after the ECO (run 21); 163,025 after run 19's ECO (23,636 repair buffers); 162,382 in run 18's final database; 162,321 standard cells besides taps and fill after global routing and its repair, 6,206 of them hold buffers; 162,569 in run 10's final database (5,903 hold buffers) | run 21; run 19; run 18; run 16; run 10 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | met: least setup slack +10.1 ps at SS in both modes after the ECO's second round and the routing check (sign-off's whole run); +2.2 ps after the first round (run 21's whole run); -8.8 ps at one endpoint after run 19's ECO; -11.3 ps on run 18's routed block before it; +4.2 ps with global routes after their repair (-42.5 ps before it); +19.6 ps in run 16 with double-width clock trunks; -899.6 ps on run 10's routed block (2,495 endpoints) | run 22; run 21; run 19; run 18; run 17; run 16; run 10 |
+| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | 163,384 standard cells besides taps and fill after the ECO's second round (run 22); 163,209 after its first (run 21); 163,025 after run 19's ECO (23,636 repair buffers); 162,382 in run 18's final database; 162,321 standard cells besides taps and fill after global routing and its repair, 6,206 of them hold buffers; 162,569 in run 10's final database (5,903 hold buffers) | run 22; run 21; run 19; run 18; run 16; run 10 |
 | Synthesized cells | size bar 225,000 | 149,177 (current RTL); 149,405 (frozen RTL) | run 13; run 09 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
-| Utilization of the L | 46% | 47.1% in the final database after the ECO (floorplan check); 47.0% after run 19's; 46.9% in run 10's | run 21; run 19; run 10 |
+| Utilization of the L | 46% | 47.1% in the final database after the ECO's second round (run 22) and its first (run 21) (floorplan check); 47.0% after run 19's; 46.9% in run 10's | run 22; run 21; run 19; run 10 |
 | Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +105.8 ps (flow's estimate on the final database, placement wires) | run 10 |
 | Global route overflow | none | 0 (2,295,053 um of wire before repair; 2,289,097 um with double-width trunks) | run 17; run 15 and run 16 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run and in `make liveness`; 10 in two random runs at SLOTS 24 (`make liveness-misses`); up to 11 in 36 of 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high (`make verdict-misses`) | CI trial 6403571; `make liveness-misses` and `make verdict-misses` on the current RTL |
-| Hold at SS and FF | no violation | met in both modes at SS, TT and FF after the ECO, least +7.2 ps at SS and +4.4 ps at FF (sign-off's whole run); +0.9 ps at SS and +7.3 ps at FF after run 19's ECO; before it -11.1 ps at SS and -4.1 ps at FF from `scan_in[0]`, -24.6 ps in shift mode from `core_rst_n` (run 18); -277.7 ps at FF on run 10's routed block | run 21; run 19; run 18; run 10 |
-| SLVT share | at most 32% of cells | 11.9% (19,383 of 163,209 cells) after the ECO; 11.9% (19,335 of 163,025) after run 19's; 12.4% (20,109 of 162,569) in run 10 | run 21; run 19; run 10 |
-| Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (run 21's whole run; run 10's too; the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS in run 10) | run 21; run 10 |
+| Hold at SS and FF | no violation | met in both modes at SS, TT and FF after the ECO's second round, least +5.9 ps at SS and +2.7 ps at FF (sign-off's whole run, run 22); +7.2 ps and +4.4 ps after its first (run 21); +0.9 ps at SS and +7.3 ps at FF after run 19's ECO; before it -11.1 ps at SS and -4.1 ps at FF from `scan_in[0]`, -24.6 ps in shift mode from `core_rst_n` (run 18); -277.7 ps at FF on run 10's routed block | run 22; run 21; run 19; run 18; run 10 |
+| SLVT share | at most 32% of cells | 11.9% (19,394 of 163,384 cells) after the ECO's second round; 11.9% (19,383 of 163,209) after its first; 11.9% (19,335 of 163,025) after run 19's; 12.4% (20,109 of 162,569) in run 10 | run 22; run 21; run 19; run 10 |
+| Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (run 22's and run 21's whole runs; run 10's too; the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS in run 10) | run 22; run 21; run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
-| Mutants caught | 26 of 30 | 24 of 30 in the sign-off figure, whose proof settles no survivor in its time; the six survivors proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 884cfc0; run 21's whole sign-off run at 9d696e3 |
+| Mutants caught | 26 of 30 | 24 of 30 in the sign-off figure, whose proof settles no survivor in its time; the six survivors proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 884cfc0; run 21's whole sign-off run at 9d696e3; run 22's at d2a8b5a |
 | Coverage, lines and branches | 90% | 99.9%, 98.8% | `make mutants` at 884cfc0; CI trial c914c5e |
 
 ## Layout of the repository
