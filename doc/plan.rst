@@ -617,12 +617,22 @@ each endpoint within 10 ps at SS, every combinational cell takes its super-low-t
 which has the same layout, so no pin or wire moves and the extracted parasitics stay exact (in
 run 20 a pin swap of the timing repair gained 16 ps on estimated wires and lost 14 once routed,
 so the repair swaps no pins). Slew is taken net by net: each net with a load pin over 280 ps at
-SS on the extracted wires is repaired on its own, with 30 percent off the limit for its
-estimated tree, because the design repair judges a net by that tree and in run 20 passed 19
-load pins that the extraction read at 0.321 to 0.343 ns. Then the design, setup and hold
-repairs run as in the flow. The stage places only new and resized cells and takes the wires off
+SS on the extracted wires is repaired on its own, with a margin off the limit for its estimated
+tree that follows the ratio of that estimate to the extraction (at least 30 percent), because
+the design repair judges a net by that tree: in run 20 it passed 19 load pins that the
+extraction read at 0.321 to 0.343 ns, and in run 22 a flat 30 percent left a net at 0.379 ns
+whose estimate read 0.164 ns. Then the design, setup and hold repairs run as in the flow. For
+the hold repair every input's minimum outside delay is taken 15 ps earlier
+(``PCU_ECO_PORT_HOLD_MARGIN``), because the constraints drive each input through a BUFx2 cell
+while the hand-off views put an ideal edge on the pin, and run 22's views missed hold at SS at
+six point inputs by up to 4.8 ps. The stage places only new and resized cells and takes the wires off
 the nets whose pins changed or moved, while the global router, in incremental mode, gives them
-guides. ``flow/eco_route.tcl`` routes those nets, and the signal nets beside the cells that
+guides. That router gives the clock layers (M4 to M7) only to clock nets that drive other clock
+cells and routes a leaf net on the signal layers: in run 22 the nets of four resized leaf
+drivers went from M6 and M7 to M2 and M3, and their worst clock pin from 58.4 to 81.4 ps at SS.
+A changed clock net is therefore routed from guides made from its wires in the first detailed
+routing (``flow/clock_guides.tcl`` writes them from ``5_3_fillcell.odb``), with the global
+router's new guides kept only within three GCells of its pins (``PCU_ECO_CLOCK_PIN_GCELLS``). ``flow/eco_route.tcl`` routes those nets, and the signal nets beside the cells that
 moved, while every other net is held for the router as special wires, patch rectangles
 included (run 20 left them out and came out with 4 shorts against them), and put back
 unchanged afterwards with its guides. The detailed router copies every regular net within a

@@ -333,8 +333,49 @@ report_checks -corner slow -path_delay max -format full_clock_expanded -fields {
   -digits 1 > $reports/setup_after_design.rpt
 eco_repair_timing -setup -setup_margin [env_or PCU_ECO_SETUP_MARGIN 0] {*}[env_or PCU_ECO_SETUP_ARGS ""] \
   -verbose
+
+# HOLD AT THE INPUT PORTS
+# The block's constraints drive every input through a BUFx2 cell, whose delay comes on top of
+# the minimum outside delay, while the hand-off views are timed with an ideal edge at each pin:
+# run 22's views missed hold at SS at six pt_data inputs by up to 4.8 ps, with sign-off's hold
+# met. For the hold repair, each input's minimum outside delay is taken PCU_ECO_PORT_HOLD_MARGIN
+# ps earlier, so that with the repair's own margin the port paths also meet hold with an ideal
+# edge; the constraints' own values come back after the repair. The driver's part is its delay
+# and the slower edge that it gives the capturing flop (3.5 ps on a bare pin in a test of the
+# SS library). At 20 ps the repair put 1,199 hold buffers on 1,606 endpoints (run 24's first
+# trial). The values are read from the constraints that the database was loaded with
+# (5_1_grt.sdc); the reset pins are left out. Without -add_delay the command sets the minimum
+# of the port's delay at the same clock and reference pin and leaves its maximum.
+set port_margin [env_or PCU_ECO_PORT_HOLD_MARGIN 15]
+set min_delays {}
+set f [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+while {[gets $f line] >= 0} {
+  if {![regexp {^set_input_delay } $line] || ![regexp { -min } $line]} continue
+  if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+      $line -> value clock reference port]} {
+    close $f
+    utl::error FLW 9121 "minimum input delay not read: $line"
+  }
+  if {$port in {core_rst_n cfg_rst_n}} continue
+  lappend min_delays [list $value $clock $reference $port]
+}
+close $f
+if {[llength $min_delays] == 0} {
+  utl::error FLW 9121 "no minimum input delay in 5_1_grt.sdc"
+}
+proc set_min_input_delays {min_delays offset} {
+  foreach item $min_delays {
+    lassign $item value clock reference port
+    set_input_delay [expr {$value - $offset}] -clock [get_clocks $clock] -min \
+      -reference_pin [get_pins $reference] [get_ports $port]
+  }
+}
+set_min_input_delays $min_delays $port_margin
+utl::info FLW 9122 "ECO: hold repair with the minimum input delay of [llength $min_delays] inputs\
+  $port_margin ps earlier"
 eco_repair_timing -hold -setup_margin 0 -hold_margin [env_or PCU_ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)] \
   {*}[env_or PCU_ECO_HOLD_ARGS ""] -verbose
+set_min_input_delays $min_delays 0
 report_checks -corner fast -path_delay min -from $reset_ports -format full_clock_expanded \
   -digits 1 > $reports/reset_hold_after.rpt
 eco_timing repaired
@@ -385,6 +426,87 @@ close $f
 utl::info FLW 9091 "ECO: [llength $changed] nets changed, the wires of $cleared removed\
   ($made_guides guides made from the wires of nets that had none)"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# CLOCK NETS ROUTED AGAIN
+# The incremental global router gives the clock layers only to clock nets that drive other
+# clock cells, and routes a leaf net on the signal layers: run 22's second round resized four
+# leaf drivers, and their nets went from M6 and M7 to M2 and M3 (one from 104 um on M6/M7 to
+# 65 um on M2/M3, its worst clock pin from 58.4 to 81.4 ps at SS). A changed clock net is
+# therefore routed from the guides of its wires in the first detailed routing
+# (5_3_clock_guides.txt, flow/clock_guides.tcl), together with the global router's new guides
+# within PCU_ECO_CLOCK_PIN_GCELLS GCells of each of its pins, which reach pins that the
+# placement moved. A changed clock net without first-routing guides keeps the new ones.
+set guide_file $::env(RESULTS_DIR)/5_3_clock_guides.txt
+if {![file exists $guide_file]} {
+  utl::error FLW 9119 "no guides of the first routing's clock nets, $guide_file"
+}
+array set first_guides {}
+set f [open $guide_file]
+while {[gets $f line] >= 0} { set first_guides([lindex $line 0]) [lrange $line 1 end] }
+close $f
+set grid [$block getGCellGrid]
+set grid_xs [$grid getGridX]
+set grid_ys [$grid getGridY]
+set die [$block getDieArea]
+set reach [env_or PCU_ECO_CLOCK_PIN_GCELLS 3]
+# The window of REACH GCells on each side of the GCells under a box
+proc gcell_window {edges lo hi limit reach} {
+  set first [expr {max([lsearch -bisect -integer $edges $lo] - $reach, 0)}]
+  set next [expr {[lsearch -bisect -integer $edges $hi] + 1 + $reach}]
+  return [list [lindex $edges $first] [expr {$next < [llength $edges] ? [lindex $edges $next] : $limit}]]
+}
+set clock_nets 0
+set clock_first 0
+set clock_kept 0
+set f [open $reports/clock_guides.txt w]
+foreach net $changed {
+  if {[$net getSigType] ne "CLOCK"} continue
+  incr clock_nets
+  set name [$net getName]
+  if {![info exists first_guides($name)]} {
+    puts $f "$name: no first-routing guides, [llength [$net getGuides]] new guides kept"
+    continue
+  }
+  set windows {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend windows [concat \
+      [gcell_window $grid_xs [$box xMin] [$box xMax] [$die xMax] $reach] \
+      [gcell_window $grid_ys [$box yMin] [$box yMax] [$die yMax] $reach]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend windows [concat \
+      [gcell_window $grid_xs [$box xMin] [$box xMax] [$die xMax] $reach] \
+      [gcell_window $grid_ys [$box yMin] [$box yMax] [$die yMax] $reach]]
+  }
+  set near {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    foreach window $windows {
+      lassign $window wx1 wx2 wy1 wy2
+      set x1 [expr {max([$box xMin], $wx1)}]
+      set y1 [expr {max([$box yMin], $wy1)}]
+      set x2 [expr {min([$box xMax], $wx2)}]
+      set y2 [expr {min([$box yMax], $wy2)}]
+      if {$x1 >= $x2 || $y1 >= $y2} continue
+      lappend near [list [[$guide getLayer] getName] \
+        [expr {$via eq "NULL" ? [[$guide getLayer] getName] : [$via getName]}] $x1 $y1 $x2 $y2]
+    }
+  }
+  set near [lsort -unique $near]
+  set total [llength [$net getGuides]]
+  $net clearGuides
+  create_guides $net [concat $first_guides($name) $near]
+  puts $f "$name: [llength $first_guides($name)] first-routing guides and [llength $near] of the\
+    global router's near its pins, in place of $total"
+  incr clock_first
+  incr clock_kept [llength $near]
+}
+close $f
+utl::info FLW 9120 "ECO: $clock_nets changed clock nets, $clock_first of them given the guides of\
+  their first routing ($clock_kept new guides kept near their pins)"
 
 # Every net left without wires must have a guide, or the detailed router passes over it.
 set unguided {}

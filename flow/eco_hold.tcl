@@ -128,7 +128,7 @@ proc gcell_span {edges lo hi limit} {
   return [list [lindex $edges [expr {max($first, 0)}]] \
     [expr {$next < [llength $edges] ? [lindex $edges $next] : $limit}]]
 }
-proc wire_guides {net} {
+proc wire_guide_boxes {net} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set xs [$grid getGridX]
@@ -150,12 +150,24 @@ proc wire_guides {net} {
     lassign $item layer via x1 y1 x2 y2
     lassign [gcell_span $xs $x1 $x2 [$die xMax]] gx1 gx2
     lassign [gcell_span $ys $y1 $y2 [$die yMax]] gy1 gy2
-    set key [list $layer $via $gx1 $gy1 $gx2 $gy2]
+    set key [list [$layer getName] [$via getName] $gx1 $gy1 $gx2 $gy2]
     if {[lsearch -exact $made $key] >= 0} continue
     lappend made $key
-    odb::dbGuide_create $net $layer $via [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0
   }
-  return [llength $made]
+  return $made
+}
+# Guides from BOXES, each {LAYER VIA_LAYER X1 Y1 X2 Y2} with the layers by name
+proc create_guides {net boxes} {
+  set tech [ord::get_db_tech]
+  foreach box $boxes {
+    lassign $box layer via x1 y1 x2 y2
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+      [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+  return [llength $boxes]
+}
+proc wire_guides {net} {
+  return [create_guides $net [wire_guide_boxes $net]]
 }
 
 # PIN ACCESS

@@ -61,6 +61,7 @@ $(eval $(call inputs,route,flow/supplies.tcl flow/grt_pre.tcl flow/grt_post.tcl)
 $(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl))
 $(eval $(call inputs,eco_extract,flow/eco_extract.tcl))
 $(eval $(call inputs,eco,flow/eco.tcl flow/eco_hold.tcl))
+$(eval $(call inputs,clock_guides,flow/clock_guides.tcl flow/eco_hold.tcl))
 $(eval $(call inputs,eco_route,flow/eco_route.tcl flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 $(eval $(call inputs,eco_check,flow/eco_check.tcl flow/eco_cleanup.tcl flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 
@@ -157,11 +158,17 @@ eco_in_3 = 5_7_eco_route.odb
 eco_out = $(eco_route_tag_$(1))_eco_route.odb
 eco_env = PCU_ECO_IN=$(eco_in_$(1)) PCU_ECO_TAG=$(eco_tag_$(1)) PCU_ECO_ROUTE_TAG=$(eco_route_tag_$(1)) \
 	PCU_ECO_OUT=$(call eco_out,$(1))
+# Guides from the clock nets' wires of the first detailed routing, for the clock nets that an
+# ECO round changes (flow/clock_guides.tcl)
+$(PCU_RESULTS)/5_3_clock_guides.txt: $(PCU_RESULTS)/5_3_fillcell.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/clock_guides.inputs
+	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/clock_guides.tcl RUN_LOG_NAME_STEM=5_3_clock_guides
+
 define eco_round
 $(PCU_RESULTS)/$(eco_tag_$(1))_eco_in.spef: $(PCU_RESULTS)/$(eco_in_$(1)) $(PCU_BUILD)/stamps/$(PCU_VARIANT)/eco_extract.inputs
 	$(call eco_env,$(1)) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(eco_tag_$(1))_eco_extract
 
-$(PCU_RESULTS)/$(eco_tag_$(1))_eco_placed.odb: $(PCU_RESULTS)/$(eco_tag_$(1))_eco_in.spef $(call PCU_STAMPS,eco)
+$(PCU_RESULTS)/$(eco_tag_$(1))_eco_placed.odb: $(PCU_RESULTS)/$(eco_tag_$(1))_eco_in.spef $(call PCU_STAMPS,eco) \
+		$(PCU_RESULTS)/5_3_clock_guides.txt
 	$(call eco_env,$(1)) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(eco_tag_$(1))_eco
 
 $(PCU_RESULTS)/$(call eco_out,$(1)): $(PCU_RESULTS)/$(eco_tag_$(1))_eco_placed.odb $(call PCU_STAMPS,eco_route)
