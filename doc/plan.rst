@@ -665,8 +665,9 @@ around them are checked again, for at most three passes (``PCU_ECO_CHECK_PASSES`
 after that stop the flow (FLW-9113). The clean result becomes ``5_route.odb``. On run 22's
 second round the check listed 220 markers, and three passes took them to 23, 1 and none.
 ``PCU_ECO_ROUNDS`` runs the three stages again on the result, up to three rounds, each with its
-own files. The ECO is on by default with one round (run 21); run 22 routed a second round, and
-run 23 ran a third round's repair stage only.
+own files. The ECO is on by default with two rounds, since one round on run 18's routed block
+left 12 slew pins and 3 clock pins over their limits (run 21); run 22 routed a second round, and
+runs 23 and 24 ran a third round's repair stage (run 24 also started its routing).
 
 Status
 ------

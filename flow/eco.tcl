@@ -347,22 +347,7 @@ eco_repair_timing -setup -setup_margin [env_or PCU_ECO_SETUP_MARGIN 0] {*}[env_o
 # (5_1_grt.sdc); the reset pins are left out. Without -add_delay the command sets the minimum
 # of the port's delay at the same clock and reference pin and leaves its maximum.
 set port_margin [env_or PCU_ECO_PORT_HOLD_MARGIN 15]
-set min_delays {}
-set f [open $::env(RESULTS_DIR)/5_1_grt.sdc]
-while {[gets $f line] >= 0} {
-  if {![regexp {^set_input_delay } $line] || ![regexp { -min } $line]} continue
-  if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
-      $line -> value clock reference port]} {
-    close $f
-    utl::error FLW 9121 "minimum input delay not read: $line"
-  }
-  if {$port in {core_rst_n cfg_rst_n}} continue
-  lappend min_delays [list $value $clock $reference $port]
-}
-close $f
-if {[llength $min_delays] == 0} {
-  utl::error FLW 9121 "no minimum input delay in 5_1_grt.sdc"
-}
+set min_delays [read_min_input_delays $::env(RESULTS_DIR)/5_1_grt.sdc {core_rst_n cfg_rst_n}]
 proc set_min_input_delays {min_delays offset} {
   foreach item $min_delays {
     lassign $item value clock reference port
@@ -437,13 +422,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # within PCU_ECO_CLOCK_PIN_GCELLS GCells of each of its pins, which reach pins that the
 # placement moved. A changed clock net without first-routing guides keeps the new ones.
 set guide_file $::env(RESULTS_DIR)/5_3_clock_guides.txt
-if {![file exists $guide_file]} {
-  utl::error FLW 9119 "no guides of the first routing's clock nets, $guide_file"
-}
-array set first_guides {}
-set f [open $guide_file]
-while {[gets $f line] >= 0} { set first_guides([lindex $line 0]) [lrange $line 1 end] }
-close $f
+array set first_guides [read_clock_guides $guide_file]
 set grid [$block getGCellGrid]
 set grid_xs [$grid getGridX]
 set grid_ys [$grid getGridY]

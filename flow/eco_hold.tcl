@@ -334,3 +334,53 @@ proc eco_finish {reports stem out} {
   orfs_write_db $::env(RESULTS_DIR)/$out
   orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $out].sdc
 }
+
+# INPUT DELAYS AND CLOCK GUIDES
+# Minimum input delays of an SDC written by the flow, as {VALUE CLOCK REFERENCE_PIN PORT}, without
+# the ports in EXCLUDE. A line that the pattern does not match stops the stage.
+proc read_min_input_delays {sdc exclude} {
+  set delays {}
+  set f [open $sdc]
+  while {[gets $f line] >= 0} {
+    if {![regexp {^set_input_delay } $line] || ![regexp { -min } $line]} continue
+    if {![regexp {^set_input_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+        $line -> value clock reference port]} {
+      close $f
+      utl::error FLW 9121 "minimum input delay not read: $line"
+    }
+    if {$port in $exclude} continue
+    lappend delays [list $value $clock $reference $port]
+  }
+  close $f
+  if {[llength $delays] == 0} {
+    utl::error FLW 9121 "no minimum input delay in [file tail $sdc]"
+  }
+  return $delays
+}
+
+# Guides of flow/clock_guides.tcl as NET BOXES pairs for array set
+proc read_clock_guides {file} {
+  if {![file exists $file]} {
+    utl::error FLW 9119 "no guides of the first routing's clock nets, $file"
+  }
+  set guides {}
+  set f [open $file]
+  while {[gets $f line] >= 0} {
+    if {[catch {llength $line} count] || $count < 2} {
+      close $f
+      utl::error FLW 9119 "clock guide line not read: [string range $line 0 80]"
+    }
+    foreach box [lrange $line 1 end] {
+      if {[llength $box] != 6} {
+        close $f
+        utl::error FLW 9119 "clock guide of [lindex $line 0] not read: $box"
+      }
+    }
+    lappend guides [lindex $line 0] [lrange $line 1 end]
+  }
+  close $f
+  if {![llength $guides]} {
+    utl::error FLW 9119 "no clock guide in $file"
+  }
+  return $guides
+}

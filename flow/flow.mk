@@ -143,9 +143,11 @@ $(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,dr
 # unchanged. Each of PCU_ECO_ROUNDS rounds (at most 3) extracts, repairs and
 # routes the result of the round before it; its files carry its tag (5_4 for the first round,
 # 5_6 for the second, 5_8 for the third), and its routing log and result the next (5_5, 5_7,
-# 5_9). The routing check below then writes 5_route.odb.
+# 5_9). The routing check below then writes 5_route.odb. Two rounds by default: after one round
+# on run 18's routed block, run 21 still had 12 pins over the slew limit and 3 clock pins over
+# 60 ps at TT, each from a net whose extraction the round's estimate read low.
 PCU_ECO ?= 1
-PCU_ECO_ROUNDS ?= 1
+PCU_ECO_ROUNDS ?= 2
 eco_tag_1 = 5_4
 eco_tag_2 = 5_6
 eco_tag_3 = 5_8
