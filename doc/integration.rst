@@ -132,7 +132,11 @@ right at the clock (``pt_data[371]`` -4.8 ps, ``[241]`` -4.2, ``[383]`` and ``[4
 ``[304]`` and ``[476]`` -2.2; run 21's views missed by up to 4.2 ps at five of them, run 19's by
 up to 3.0 ps). Sign-off's flat timing of the same database puts the least hold slack at SS at
 +5.9 ps, with the specification's driver on every input, which the budget SDC of the views
-leaves out; the gap between the two was not traced further. Run 10's views had missed by up to 121.9 ps (setup) and 117.7 ps (hold)
+leaves out. A test in OpenSTA on a bare input pin of the SS library put the driver's part at
+3.5 ps, so the views, timed with an ideal edge, read hold worse than flat timing does. The ECO's
+hold repair now takes every input's minimum delay 15 ps earlier, so that the port paths also
+meet hold with an ideal edge (run 24's repair stage: 803 hold buffers). That round was not
+routed, so no views show the effect yet. Run 10's views had missed by up to 121.9 ps (setup) and 117.7 ps (hold)
 on the west edge, from a port skew of 118.6 ps that the tree no longer has.
 
 Power
@@ -264,4 +268,6 @@ On run 22's views (database ``6_final.odb`` of run 22, sha256 ``d3d8a180...``), 
 passes and the boundary check passes at FF and fails at SS on the six hold misses above. The
 GDS passes sign-off's routing check, DRC and layout comparison in its whole run on that
 database (run 22 record), so it is the GDS view to integrate; the block is not signed off (slew,
-clock slew and mutants are open, see the release notes). On run 21's and run 19's views the two checks gave the same verdicts.
+clock slew and mutants are open, see the release notes). On run 21's and run 19's views the two checks gave the same verdicts. That database and its views were lost with
+the machine that held the build folder, after run 24; the figures in these notes are run 22's as
+recorded, and the views must be built again from the next final database.

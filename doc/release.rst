@@ -5,20 +5,27 @@ Release 1.0 has not been cut. A release is one ``make signoff`` from a clean che
 ``SIGNOFF PASS`` in both modes, then ``make handoff`` with both view checks passing, then
 ``signoff run signoff/cascavel_pcu.toml --release``. None of the three has been done at one
 commit: the block is not signed off, and no ``make signoff`` from a clean checkout has run to its
-end in one go (it needs about 2 h 45 min to global routing, 4 h 17 min of detailed routing,
-about 1 h 15 min for the ECO's first round, about 2 hours for the routing check and its passes,
-about 20 minutes to the final database and GDS, and about 1 h 35 min of sign-off). These notes give the state of the best routed database
+end in one go (it needs about 3 hours to global routing and its repair, 4 h 17 min to 6 hours of
+detailed routing, about 1 h 15 min for each of the ECO's two rounds, about 2 hours for the routing check
+and its passes, about 20 minutes to the final database and GDS, and about 1 h 35 min of
+sign-off). These notes give the state of the best routed database
 and its views, so that the chip and tessellator owners can start from them, and list what
 stands between it and the release.
 
 Best routed database
 --------------------
 
-Run 22 (``runs/22_routing_check.rst``): run 21's database (run 17's global routing, run 18's
+Run 22 (its run record): run 21's database (run 17's global routing, run 18's
 detailed routing, the ECO's first round at 4f4cdd5 and its clean-up pass), then the ECO's second
 round (repair at 9d696e3, routing with the flow of fb76a06 and 9d696e3's fixes), then the
 routing check of b2cde21 and three clean-up passes (51ce8b7 and 138a33b), which took its 220
 markers between held nets and nets routed again to none.
+
+That database and its views were lost with the machine that held the build folder, after run
+24. Run 25 rebuilt the block from the repository at cfb0b3e up to global routing, where every
+figure repeats run 17's, but it has not been routed again, so the figures and views below are
+run 22's as they were recorded, and ``make handoff`` cannot rebuild them until a new final
+database exists.
 
 The whole sign-off run on its final database (``make signoff-run`` at d2a8b5a, in a checkout
 with the locked limits' source folder beside it) ends ``SIGNOFF OPEN`` (25 groups pass; open: mutants, clocks, electrical), in 1 h 35 min at 10
@@ -88,6 +95,7 @@ by the ECO lost their upper layers), the router's peak memory (42.2 GiB in detai
 9 in rare traffic; the RTL fix was not made), and the mutant figure (24 of 30 in the sign-off
 command's count, whose proof settles none of the six survivors; the project's own proofs stand
 in). The boundary check's hold misses at SS are listed in the integration notes. A third ECO
-round, whose repair stage buffers both slew nets (run 23), has not been routed, and a whole
-``make signoff`` from a clean checkout with two ECO rounds and the routing check has not run in
-one go.
+round, whose repair stage buffers both slew nets and gives the changed clock nets the guides of
+their first routing (runs 23 and 24), has not been routed to its end, and a whole ``make
+signoff`` from a clean checkout with two ECO rounds and the routing check has not run in one
+go.

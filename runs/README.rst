@@ -32,13 +32,14 @@ Run                                Stage reached    WNS (ps)  TNS (ns)     Hold,
 `22 <22_routing_check.rst>`_       ECO 2, sign-off  +10.1     0.0          +2.7           not read  0     22,485
 `23 <22_routing_check.rst>`_       ECO 3, repair    +8.4      0.0          +10.0, SS+FF   not read  none  not read
 `24 <24_clock_guides.rst>`_        ECO 3, stopped   +8.4      0.0          +10.0, SS+FF   not read  none  not read
+`25 <25_rebuild.rst>`_             detail route     +4.2      0.0          -0.7, SS+FF    0         none  not read
 =================================  ===============  ========  ===========  =============  ========  ====  ==========
 
 Run 12's to 15's figures are the flow's, with global-route parasitics and both corners in one
 session, before their repair after global routing, which stopped on congestion in run 12, did
 not finish in run 13, took run 14's tree to -95.2 ps (run 14b) and had not finished in run 15
 (see their records). Run 16 repeats run 15, and its figures are read after that repair, with
-global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 19 ran the ECO on run 18's routed block, and its figures are the sign-off command's groups on its final database, run one by one; its DRC group was stopped before its end (its layout checks fail, see its record). Run 21 ran the ECO again with held patches, threshold swaps and net-by-net slew repair, and a clean-up pass; its figures are the sign-off command's whole run on its final database (its timing from the groups run before the clean-up, which changed the wires of two nets), its hold figure is at FF (+7.2 ps at SS), and its DRC column counts the judged markers. Run 22 routed a second ECO round on run 21's result and cleaned it with the routing check's passes; its figures are the sign-off command's whole run on its final database (at d2a8b5a, after the routing check; its hold figure is at FF, +5.9 ps at SS, and its DRC column counts the judged markers). Run 23 ran a third round's repair stage only, and its figures are the repair's own after it, with the round's extraction for unchanged nets and placement estimates for changed ones. Run 24 repeated that stage with the clock guides and the port hold margin, read the same way; its routing was cut off when the machine was shut down, and its build folder was lost. Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
+global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 19 ran the ECO on run 18's routed block, and its figures are the sign-off command's groups on its final database, run one by one; its DRC group was stopped before its end (its layout checks fail, see its record). Run 21 ran the ECO again with held patches, threshold swaps and net-by-net slew repair, and a clean-up pass; its figures are the sign-off command's whole run on its final database (its timing from the groups run before the clean-up, which changed the wires of two nets), its hold figure is at FF (+7.2 ps at SS), and its DRC column counts the judged markers. Run 22 routed a second ECO round on run 21's result and cleaned it with the routing check's passes; its figures are the sign-off command's whole run on its final database (at d2a8b5a, after the routing check; its hold figure is at FF, +5.9 ps at SS, and its DRC column counts the judged markers). Run 23 ran a third round's repair stage only, and its figures are the repair's own after it, with the round's extraction for unchanged nets and placement estimates for changed ones. Run 24 repeated that stage with the clock guides and the port hold margin, read the same way; its routing was cut off when the machine was shut down, and its build folder was lost. Run 25 rebuilt the block from the repository on the new machine; its figures are read as run 17's, which they repeat exactly, and its detailed routing was stopped after the first round. Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
 nets that it changed, read before the block was routed again.
 
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from its whole run (now run 22's
@@ -85,7 +86,7 @@ Run 21's router report, count of 2       ``[ERROR FLW-9107] ... lists 1 violatio
 Router report missing                    ``[ERROR FLW-9107] no routing violation report nothere.rpt`` (ECO clean-up)
 Run 21's database, two 40 um tiles       routing check: ``26 markers in 2 tiles`` (sign-off's 26 there); the flow's loop routes them again
 Run 24's ``4_cts.odb`` as routed input   ``[ERROR FLW-9117] 4330 clock nets of 5_3_fillcell.odb have no wires`` (clock guides)
-Made-up SDC, min delay without its pin   ``[ERROR FLW-9121] minimum input delay not read: set_input_delay 100.0000 ...`` (ECO)
+Run 25's SDC, one ``-add_delay`` cut     ``[ERROR FLW-9121] minimum input delay not read: ... [get_ports {pt_data[7]}]`` (ECO)
 Made-up SDC with no minimum delay        ``[ERROR FLW-9121] no minimum input delay in no_min.sdc`` (ECO)
 Clock guide file missing                 ``[ERROR FLW-9119] no guides of the first routing's clock nets, nothere.txt`` (ECO)
 Clock guide with five numbers            ``[ERROR FLW-9119] clock guide of clk_a not read: M5 M5 0 0 10`` (ECO)
@@ -104,5 +105,6 @@ router's violations left after a clean-up) stopped run 22's first clean-up stage
 (markers left after the routing check's last pass) its loop at two passes. FLW-9117 (clock
 nets without wires) stopped the clock guides stage on run 24's ``4_cts.odb``, and FLW-9119 and
 FLW-9121 (clock guides and minimum input delays that the ECO cannot read) were seen on made-up
-files given to their readers in ``flow/eco_hold.tcl``, not yet in a run. FLW-9098, FLW-9100,
+files and a damaged copy of run 25's ``5_1_grt.sdc`` given to their readers in
+``flow/eco_hold.tcl`` (the intact copy gives 1,085 minimum input delays), not yet in a run. FLW-9098, FLW-9100,
 FLW-9103, FLW-9106, FLW-9111, FLW-9115 and FLW-9116 have not been seen to stop or act in a run.

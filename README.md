@@ -35,8 +35,15 @@ and every setup and hold check among them. Still open: 9 pins over the slew limi
 nets, 10 clock pins over 60 ps at TT (worst 77.5 ps; clock nets that the ECO routes again lose
 their upper layers), the mutant figure (tool row), the router's peak memory (39.4 GiB, 42.3 GB,
 in run 22's ECO routing) and the verdict latency. A third ECO round's repair stage (run 23)
-buffers both slew nets; it was not routed. Figures below name their run: run 23 (repair stage
-at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
+buffers both slew nets; it was not routed. Run 24 repeated that stage with clock guides from
+the first routing for clock nets routed again and a hold margin at the input ports, and its
+routing was cut off when the machine was shut down. The build folder of runs 22 to 24 was lost
+with that machine, so run 22's database and views no longer exist. Run 25 rebuilt the block
+from the repository (cfb0b3e) on the new machine: every figure up to global routing and its
+repair repeats run 17's exactly, and so does the first round of detailed routing (81,436
+violations, 40.5 GiB), after which the run was stopped.
+Figures below name their run: run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
+run 23 (repair stage at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
 fixes, routing check and clean-up passes at b2cde21 and 51ce8b7, whole sign-off run at d2a8b5a),
 run 21 (the ECO at 4f4cdd5 with the clean-up pass of 5a637a3, sign-off groups at 4f4cdd5 and the
 whole run at 9d696e3), run 20 (the ECO at 2570bcd), run 19 (the ECO on run 18's database: repair
@@ -145,9 +152,11 @@ Open:
   drivers the next size, and its whole sign-off run misses at 10 pins (worst 77.5 ps at
   `front.verdict.carried[14]`): the incremental global router routed those clock nets again on
   M1 to M3 (one had 104 um on M6 and M7, and got 65 um on M2 and M3), below the clock layers.
-  Keeping a net's guides does not bring them back (tried in run 23's repair stage); the next
-  step is to hold a rerouted clock net's guides to M4 and up away from its pins, or no clock
-  resizing after the first round.
+  Keeping a net's guides does not bring them back (tried in run 23's repair stage). The ECO now
+  routes a changed clock net from the guides of its first detailed routing, with the global
+  router's new guides kept only within 3 GCells of its pins (`flow/clock_guides.tcl`); in run
+  24's repair stage the four changed clock nets all got them, but the round's routing was cut
+  off by the machine's shutdown, so the effect on the clock slew is not measured.
 - Detailed routing memory. The router keeps the nets of a whole batch of 1,024 workers until
   the batch ends. Run 18 ran the router's own schedule round by round (workers of 5 GCells, 14
   threads, jemalloc) on run 17's global routes to the end: eight rounds, 252.6 minutes, no
@@ -180,17 +189,23 @@ Open:
   change reaches an output. The proof of survivor 30 has four parts and rests on a few steps
   read from the RTL, which the verification notes list. Tried again in the whole sign-off run
   on run 21 (at 9d696e3): the same six survive and the figure stays 24 of 30; the check now
-  proves one other mutant (27) equivalent.
+  proves one other mutant (27) equivalent. Tried again at cfb0b3e (`make mutants`, 1,244 s at 5
+  cores): the same result.
 - ECO stops not yet seen: FLW-9098, FLW-9100, FLW-9103, FLW-9106, FLW-9111, FLW-9115 and
   FLW-9116 have not stopped or acted in a run; FLW-9092 and FLW-9093 stopped run 22's trials,
   FLW-9109 its first clean-up stage and FLW-9113 its routing check's loop at two passes, and the
-  clean-up's report reader (FLW-9107) fails on three made-up reports.
-- Build time: a whole `make signoff` from a clean checkout needs about 2 h 45 min to global
-  routing (run 17), 4 h 17 min of detailed routing (run 18), about 1 h 15 min for the ECO's
-  first round (run 21: 10 minutes of repair, 60 of routing), about 2 hours for the routing check
-  and its passes (run 22, at 8 threads), about 20 minutes to the final database and GDS, and
-  about 1 h 35 min of sign-off (run 22's whole run at 10 jobs). No such build has run to its end
-  in one go; run 22 was built stage by stage, with its check loop partly by hand.
+  clean-up's report reader (FLW-9107) fails on three made-up reports. FLW-9117 stopped the clock
+  guides stage on a database without clock wires (run 24), and the readers behind FLW-9119 and
+  FLW-9121 stop on made-up files and on a damaged copy of run 25's SDC, but not yet in a run.
+- Build time: a whole `make signoff` from a clean checkout needs about 3 hours to global
+  routing and its repair (run 25 on this machine: 2 h 59 min), 4 h 17 min of detailed routing
+  (run 18; about 6 hours on this machine, whose first round took 71.2 minutes against 50.0 in
+  run 17a), about 1 h 15 min for each of the ECO's two rounds (run 21: 10 minutes of repair, 60
+  of routing), about 2 hours for the routing check and its passes (run 22, at 8 threads), about
+  20 minutes to the final database and GDS, and about 1 h 35 min of sign-off (run 22's whole run
+  at 10 jobs), 13 to 15 hours in all. No such build has run to its end in one go; run 22 was
+  built stage by stage, with its check loop partly by hand, and its build folder was lost with
+  the machine after run 24.
 - Review row 4: on run 10, 17 of 84 `srv_ready` paths miss the 445 ps budget at SS (worst
   -47.6 ps, at an output-queue gate enable).
 
@@ -205,7 +220,7 @@ Open:
 | Accumulator slots | 12 to 24 | 12 | RTL |
 | Utilization of the L | 46% | 47.1% in the final database after the ECO's second round (run 22) and its first (run 21) (floorplan check); 47.0% after run 19's; 46.9% in run 10's | run 22; run 21; run 19; run 10 |
 | Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +105.8 ps (flow's estimate on the final database, placement wires) | run 10 |
-| Global route overflow | none | 0 (2,295,053 um of wire before repair; 2,289,097 um with double-width trunks) | run 17; run 15 and run 16 |
+| Global route overflow | none | 0 (2,295,053 um of wire before repair, in run 17 and again in run 25 from the repository on a new machine; 2,289,097 um with double-width trunks) | run 17 and run 25; run 15 and run 16 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run and in `make liveness`; 10 in two random runs at SLOTS 24 (`make liveness-misses`); up to 11 in 36 of 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high (`make verdict-misses`) | CI trial 6403571; `make liveness-misses` and `make verdict-misses` on the current RTL |
@@ -213,7 +228,7 @@ Open:
 | SLVT share | at most 32% of cells | 11.9% (19,394 of 163,384 cells) after the ECO's second round; 11.9% (19,383 of 163,209) after its first; 11.9% (19,335 of 163,025) after run 19's; 12.4% (20,109 of 162,569) in run 10 | run 22; run 21; run 19; run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (run 22's and run 21's whole runs; run 10's too; the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS in run 10) | run 22; run 21; run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
-| Mutants caught | 26 of 30 | 24 of 30 in the sign-off figure, whose proof settles no survivor in its time; the six survivors proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 884cfc0; run 21's whole sign-off run at 9d696e3; run 22's at d2a8b5a |
+| Mutants caught | 26 of 30 | 24 of 30 in the sign-off figure, whose proof settles no survivor in its time; the six survivors proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 884cfc0 and cfb0b3e; run 21's whole sign-off run at 9d696e3; run 22's at d2a8b5a |
 | Coverage, lines and branches | 90% | 99.9%, 98.8% | `make mutants` at 884cfc0; CI trial c914c5e |
 
 ## Layout of the repository
