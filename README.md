@@ -51,8 +51,8 @@ at c09e623, routing at f656d97), run 18 (run 17's global routing, detailed routi
 stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to global routing),
 run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run
 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09, and the
-CI trials at c914c5e, 6403571, e169814, 63ed36e, ec879da, 34fe05a, c885c13, 51ce8b7 and
-7a2d45a. Every
+CI trials at c914c5e, 6403571, e169814, 63ed36e, ec879da, 34fe05a, c885c13, 51ce8b7,
+7a2d45a and 76819b1. Every
 open item is listed in `signoff/pending`, and `doc/release.rst` gives the state of release 1.0,
 which has not been cut.
 
@@ -117,8 +117,10 @@ Closed:
   (11 passed, 0 failed) beside run 20's routing. The trial of 34fe05a took 16 min 29 s (11
   passed, 0 failed) beside the end of run 21's whole sign-off run, the trial of c885c13
   16 min 38 s (11 passed, 0 failed) with nothing else running, the trial of 51ce8b7 18 min
-  23 s (11 passed, 0 failed) beside run 22's second clean-up pass, and the trial of 7a2d45a
-  15 min 47 s (11 passed, 0 failed) with nothing else running. The trial of 63ed36e took 16 min 37 s
+  23 s (11 passed, 0 failed) beside run 22's second clean-up pass, the trial of 7a2d45a
+  15 min 47 s (11 passed, 0 failed) with nothing else running, and the trial of 76819b1 on the
+  new machine 24 min 35 s (11 passed, 0 failed) with nothing else running, since its cores are
+  slower (run 25). The trial of 63ed36e took 16 min 37 s
   (11 passed, 0 failed) beside the flow's final report. The trial of a84dabc took 17 min
   42 s beside a global-routing run. Run one after another, the steps took 26 minutes (trial of
   513b78e).
