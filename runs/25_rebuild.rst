@@ -101,12 +101,12 @@ This machine's cores are slower: the round took 42% more processor time for the 
 with 13.1 of the 14 threads busy on average in both runs. The global routing stage was slower
 in the same way (118.5 minutes against 94.5 for run 17's two stages). At this speed the
 router's whole schedule would take about 6 hours, against run 18's 4 h 13 min. The routing was
-stopped after the first round, to leave the machine to a CI trial before this work was handed
-in; a later session starts detailed routing again from ``5_1_grt.odb``.
+stopped after the first round, to leave the machine to a CI trial, and detailed routing starts
+again from ``5_1_grt.odb``.
 
 Not run or not settled
 ----------------------
 
 - Detailed routing to its end, the ECO's two rounds, the routing check, the final database,
-  sign-off and the hand-off views: not run in this session, whose runs stop when its work is
-  handed in. A later session can go on from ``5_1_grt.odb`` if the build folder is still there.
+  sign-off and the hand-off views: not run. The next routing can start from ``5_1_grt.odb`` if
+  the build folder is kept.
