@@ -225,6 +225,40 @@ error. The fix that follows is a point port that holds while any lane's write qu
 than two free places, with deeper queues and a pending-write check that covers them, at about
 1,036 flops for each added place. It was not made, so the miss stays open.
 
+Three versions of that fix were tried on branch ``verdict-fix`` of this repository, at RTL level
+only. The cycle-by-cycle story of seed 51 of ``row`` is the one above: the last point of a
+13-point patch is accepted while its lane's queue holds a pair word in flight and an older word
+for bank 0, which two other lanes and a survivor read also want, and it is taken three cycles
+later. Because ``pt_ready`` is a flop, a ready decided in cycle t admits a beat that reaches the
+skid in cycle t+2, behind one that may arrive at t+1, so any hold has to judge the queues two
+cycles ahead. A first hold that looked one cycle ahead still failed 11 of seeds 1 to 1000.
+
+=========================  ==========  ============  ===============  ==============  ===========
+Version                    Added       ``verdict-``  1,000 seeds of   ``make rates``  Commit
+                           flops       ``misses``    ``row``
+=========================  ==========  ============  ===============  ==============  ===========
+Hold only                  0           pass          not run          fails (4.500)   e405597
+Third queue word only      1,064       pass          0 fail           pass            5fd30d2
+Third word and hold        1,064       pass          0 fail           pass            68f2edf
+=========================  ==========  ============  ===============  ==============  ===========
+
+The hold alone costs rate: traffic with the lanes in step and the headers with their last points
+falls from 4.0 to 4.5 cycles per patch at ``SLOTS`` 12. The third word alone passed every run
+above but bounds no wait by its structure. With the third word and the hold, a last point of a
+valid patch is taken in the cycle that it arrives. That version also passed ``make
+liveness-misses``, ``make liveness``, the model, case and unit checks, ``make directed`` after its
+``reissue_wait`` groups were changed to 13, 16, 12 and 8 points (the old groups no longer made
+the reissue unit wait), the sweep of all 3,120 lane groupings of ``reissue_wait`` (worst latency
+9), and ``signoff run --only lock,design,bench``. Its rates at ``SLOTS`` 12, 16 and 24 equal the
+figures above. About 2,500 cells are added (an estimate from generic gates), and ``hdr_ready``
+and the rules of doc/interface.rst do not change. Synthesis, timing, the mutants, the proofs
+and the ``resets`` profile were not run on it, and a last point behind a point that waited for
+a slot is still not held for.
+
+We did not take it into the block being routed, because an RTL change restarts the build from
+synthesis, which takes 13 to 15 hours to sign-off on the current machine. It goes in with the
+next build that starts from synthesis.
+
 The watchdog was also seen to fail on mutated copies of ``pcu_throttle`` given with
 ``--replace``, in random run seed 1 at ``SLOTS`` 12. A budget of zero, ``header_in_flight``
 without its age test and ``has_header`` forced high all stop the block, at core cycles 66, 36

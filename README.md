@@ -41,8 +41,12 @@ routing was cut off when the machine was shut down. The build folder of runs 22 
 with that machine, so run 22's database and views no longer exist. Run 25 rebuilt the block
 from the repository (cfb0b3e) on the new machine: every figure up to global routing and its
 repair repeats run 17's exactly, and so does the first round of detailed routing (81,436
-violations, 40.5 GiB), after which the run was stopped.
-Figures below name their run: run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
+violations, 40.5 GiB), after which the run was stopped. Run 26 routed run 25's database in
+detail at 86f9fca: eight rounds to no violation in 5 h 46 min, with the same counts in every
+round as run 18 and a layout picture equal to run 18's, so the router is deterministic and
+the ECO rounds start again from run 18's routed block (`5_3_fillcell.odb`, kept in the build
+folder). Its peak was 42.2 GiB (43,237 MB) in the second round, as in run 18.
+Figures below name their run: run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
 run 23 (repair stage at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
 fixes, routing check and clean-up passes at b2cde21 and 51ce8b7, whole sign-off run at d2a8b5a),
 run 21 (the ECO at 4f4cdd5 with the clean-up pass of 5a637a3, sign-off groups at 4f4cdd5 and the
@@ -180,9 +184,13 @@ Open:
   the lanes paused in turn: 36 of 1,000 seeds fail the RTL's own assertion, seed 51 at 11 cycles
   (`make verdict-misses` runs four of them). The cause is a last point that waits two to five
   cycles for its lane's full write queue while the throttle counts it as handed on. A copy
-  whose lanes never wait met the bound in all those cases. The fix, deeper write queues and a
-  point port that holds while any of them is nearly full, was not made (verification note,
-  Liveness).
+  whose lanes never wait met the bound in all those cases. The fix, a third word in each lane's
+  write queue and a point port that holds near a patch end while a queue could make the last
+  point wait (1,064 flops), is on branch `verdict-fix` (68f2edf). At RTL level it passes both
+  miss targets, seeds 1 to 1000 of the search and `make rates`; synthesis, timing, mutants and
+  proofs were not run on it. It was not taken into the block being routed, because an RTL change
+  restarts the build from synthesis, and it goes in with the next build that does (verification
+  notes, Liveness).
 - Mutants: 24 of 30 against 26 needed, in the sign-off command's figure. Its proof, which
   replaces a mutant that changes no output, stops undecided after about a minute on this
   design, so the item stands in `signoff/pending` with a reason that starts with 'tool:'. The
