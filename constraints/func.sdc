@@ -12,12 +12,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
 # TEST CONTROLS
-# test_mode only bypasses the reset synchronizers for scan test, so it is low here.
+# test_mode only bypasses the reset synchronizers for scan test, and shift is off in functional
+# operation.
 set_case_analysis 0 [get_ports test_mode]
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Shift is off in functional operation.
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,13 +59,6 @@ set_input_delay {*}$cfg -max 2500 [get_ports scan_in[7]]
 set_input_delay {*}$cfg -min 0 [get_ports scan_in[7]]
 set_output_delay {*}$cfg -max 2500 [get_ports scan_out[7]]
 set_output_delay {*}$cfg -min 0 [get_ports scan_out[7]]
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core -max 0 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
-  # The flow leaves scan_en free so that shift paths get hold repair. Its setup belongs to
-  # shift mode, so the flow does not build the enable tree for 900 MHz.
-  set_false_path -setup -from [get_ports scan_en]
-}
 
 # RESETS
 # The reset pins get a clock only so that their synchronizers count as constrained, and the

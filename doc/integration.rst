@@ -236,8 +236,10 @@ File                         Content
 ``cascavel_pcu_physical.v``  and tap cells and supply connections. Scan chains are included.
 ``cascavel_pcu_ss.spef``,    Parasitics extracted with the platform's rules. The platform has
 ``cascavel_pcu_ff.spef``     one set of rules, so the two files carry the same values.
-``cascavel_pcu_func.sdc``,   The block's own constraints. They read the sign-off command's SDC
-``cascavel_pcu_shift.sdc``   helper for the mean clock arrival, so they serve the block alone.
+``cascavel_pcu_func.sdc``,   The block's own constraints of each mode, the functional one with
+``cascavel_pcu_shift.sdc``   ``test_mode`` and ``scan_en`` held at 0. They read the sign-off
+                             command's SDC helper for the mean clock arrival, so they serve the
+                             block alone.
 ``cascavel_pcu_budget_ss``   The port budgets above against the block's pins, with the mean
 ``.sdc`` and ``_ff.sdc``     insertion delay of that corner, one file a corner. The chip must
                              meet them with the views in place of the block.

@@ -8,7 +8,9 @@ export PLATFORM = asap7
 export PCU_RTL ?= $(sort $(wildcard $(PCU_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(PCU_RTL)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PCU_ROOT)/constraints/func.sdc
+# The flow reads a repair variant of the functional constraints that leaves scan_en free.
+export PCU_FUNC_SDC = $(PCU_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PCU_ROOT)/constraints/func_repair.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -58,7 +60,7 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 export PRE_CTS_TCL = $(PCU_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PCU_ROOT)/flow/cts_post.tcl
-export PCU_SDC = $(PCU_ROOT)/constraints/func.sdc
+export PCU_SDC = $(PCU_ROOT)/constraints/func_repair.sdc
 export PCU_GATE_SINKS = 32
 # Register groups trimmed after the tree (flow/port_tree.tcl): each group within the register
 # window of the mean of all core_clk registers, and its port registers within the port window
@@ -174,5 +176,3 @@ export PRE_FINAL_REPORT_TCL = $(PCU_ROOT)/flow/final_pre.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
-export PCU_SLOT_CELLS = front.accumulator.g_slot*bound_q*
-export PCU_LOOP_ENDS = front.accumulator.g_lane*result_q*

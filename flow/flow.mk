@@ -52,11 +52,11 @@ $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs: FORCE
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 endef
-$(eval $(call inputs,synth,$(patsubst $(PCU_ROOT)/%,%,$(PCU_SOURCES)) constraints/func.sdc))
+$(eval $(call inputs,synth,$(patsubst $(PCU_ROOT)/%,%,$(PCU_SOURCES)) constraints/func.sdc constraints/func_repair.sdc))
 $(eval $(call inputs,floorplan,flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl))
 $(eval $(call inputs,place,flow/supplies.tcl))
 $(eval $(call inputs,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/port_tree.tcl flow/port_registers.tcl flow/gate_split.tcl flow/scan_stitch.tcl flow/scan_reorder.tcl \
-	flow/supplies.tcl constraints/func.sdc))
+	flow/supplies.tcl constraints/func.sdc constraints/func_repair.sdc))
 $(eval $(call inputs,route,flow/supplies.tcl flow/grt_pre.tcl flow/grt_post.tcl))
 $(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl))
 $(eval $(call inputs,eco_extract,flow/eco_extract.tcl))
@@ -231,7 +231,7 @@ flow-final: $(PCU_RESULTS)/6_final.gds
 # an unconnected supply, in both modes.
 PCU_CHECK_STAGE ?= 3_3_place_gp
 PCU_CHECK_ODB ?= $(PCU_RESULTS)/$(PCU_CHECK_STAGE).odb
-PCU_CHECK_SDCS ?= $(PCU_ROOT)/constraints/func.sdc $(PCU_ROOT)/constraints/shift.sdc
+PCU_CHECK_SDCS ?= $(PCU_ROOT)/constraints/func.sdc $(PCU_ROOT)/constraints/func_repair.sdc $(PCU_ROOT)/constraints/shift.sdc
 flow-checks: $(PCU_CHECK_ODB)
 	$(foreach sdc,$(PCU_CHECK_SDCS),$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/checks.tcl \
 		RUN_LOG_NAME_STEM=checks_$(basename $(notdir $(sdc))) PCU_CHECK_STAGE=$(PCU_CHECK_STAGE) \
@@ -254,6 +254,9 @@ flow-ci-floorplan: flow-ci flow-ci-place
 	python3 $(PCU_ROOT)/scripts/check_floorplan.py $(PCU_BUILD)/results/asap7/cascavel_pcu/ci/3_place.odb
 
 # REPORTS
+# The accumulator, and its update loop of slots, early reads and lane results (flow/accumulator.tcl)
+export PCU_ACCUMULATOR = front.accumulator
+export PCU_LOOP_CELLS = front.accumulator.g_slot*bound_q* front.accumulator.g_lane*stored_q* front.accumulator.g_lane*result_q*
 PCU_REPORT_STAGE ?= 3_place
 flow-reports: $(PCU_RESULTS)/$(PCU_REPORT_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/reports.tcl RUN_LOG_NAME_STEM=reports_$(PCU_REPORT_STAGE) \

@@ -90,7 +90,7 @@ $(HANDOFF_WORK)/model_func.sdc: $(HANDOFF_ROOT)/constraints/func.sdc
 
 $(HANDOFF_WORK)/cascavel_pcu_%.lib $(HANDOFF_WORK)/arrivals_%.txt: $(HANDOFF_OUT)/cascavel_pcu_%.spef \
 		$(HANDOFF_WORK)/model_func.sdc $(HANDOFF_ROOT)/flow/handoff_liberty.tcl
-	cd $(HANDOFF_WORK) && SIGNOFF_MODE=func HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_THREADS=1 \
+	cd $(HANDOFF_WORK) && HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_THREADS=1 \
 		HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(HANDOFF_WORK)/model_func.sdc HANDOFF_SPEF=$< \
 		HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$*.txt HANDOFF_LIB=$(HANDOFF_WORK)/cascavel_pcu_$*.lib \
 		openroad -no_init -exit $(HANDOFF_ROOT)/flow/handoff_liberty.tcl > liberty_$*.log 2>&1 \
