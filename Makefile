@@ -6,7 +6,7 @@ FINAL_DIR := build/flow/results/asap7/cascavel_pcu/base
 FINAL := $(FINAL_DIR)/6_final.odb
 
 .PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses directed proofs bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
-	reset-sim slvt-share scan-shift final-floorplan
+	reset-sim slvt-share scan-shift final-floorplan accumulator
 
 all: flow-ci
 
@@ -83,6 +83,19 @@ reset-sim:
 slvt-share: $(FINAL)
 	python3 scripts/slvt_share.py $(FINAL)
 
+# Accumulator area and update-loop slack at SS, on the netlist and slow-corner extraction of the
+# whole sign-off run
+SIGNOFF_LAYOUT := $(OUT)/full
+accumulator:
+	@spef=$$(ls $(SIGNOFF_LAYOUT)/parasitics/*.spef 2>/dev/null | grep -i -E '/(ss|slow)[^/]*\.spef$$' | head -1); \
+	test -n "$$spef" || { echo "no slow-corner extraction in $(SIGNOFF_LAYOUT)/parasitics"; exit 1; }; \
+	test -f $(SIGNOFF_LAYOUT)/layout/final.v || { echo "no $(SIGNOFF_LAYOUT)/layout/final.v"; exit 1; }; \
+	PCU_LOOP_LIBS="$(HANDOFF_LIBS_ss)" PCU_LOOP_NETLIST=$(SIGNOFF_LAYOUT)/layout/final.v PCU_LOOP_SPEF=$$spef \
+	PCU_LOOP_SDC=constraints/func.sdc PCU_LOOP_OUT=build/accumulator PCU_ACCUMULATOR="$(PCU_ACCUMULATOR)" \
+	PCU_LOOP_CELLS="$(PCU_LOOP_CELLS)" sta -no_init -exit flow/accumulator_final.tcl > build/accumulator.log 2>&1 \
+	  || { tail -20 build/accumulator.log; exit 1; }; \
+	cat build/accumulator/summary.txt
+
 scan-shift: $(FINAL)
 	scripts/scan_shift $(FINAL_DIR)/6_final.v $(FINAL_DIR)/scan_chains.txt
 
@@ -97,7 +110,7 @@ signoff: flow-final
 
 # Only SIGNOFF PASS signs the block off. The command ends with status 0 on SIGNOFF OPEN too
 # (every miss under a pending row, as in run 21's whole run), so its verdict line is read as well.
-PROJECT_CHECKS := reset-sim slvt-share scan-shift final-floorplan
+PROJECT_CHECKS := reset-sim slvt-share scan-shift final-floorplan accumulator
 signoff-run:
 	@set -o pipefail; failed=""; mkdir -p $(OUT); \
 	signoff run $(CONFIG) -j $(PCU_THREADS) --record --out $(OUT)/full | tee $(OUT)/full.log \

@@ -37,26 +37,11 @@ puts $summary [format "SLVT share        %.1f %%" [expr {100.0 * $slvt / $cells}
 puts $summary [format "std cell area     %.0f um2 (taps included)" $cell_um2]
 puts $summary [format "SRAM area         %.0f um2" $macro_um2]
 
-# SLOT FILE
-# The accumulator's registers, found by name, give its area and the update loop below.
-set slot_cells [get_cells $::env(PCU_SLOT_CELLS)]
-set slot_um2 0.0
-foreach cell $slot_cells {
-  set master [[sta::sta_to_db_inst $cell] getMaster]
-  set slot_um2 [expr {$slot_um2 + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-puts $summary [format "slot registers    %d, %.0f um2" [llength $slot_cells] $slot_um2]
-
 # TIMING AT PLACEMENT
 estimate_parasitics -placement
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded -digits 1 > $out/setup_ss.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $out/hold_ff.rpt
-# The update loop runs from a slot or a lane result, through the fold, back into a lane result.
-set loop_ends [get_cells $::env(PCU_LOOP_ENDS)]
-set loop_starts [concat $slot_cells $loop_ends]
-report_checks -corner slow -path_delay max -from $loop_starts -to $loop_ends \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/update_loop_ss.rpt
 proc worst {args} {
   set slacks [lmap path [find_timing_paths {*}$args] {get_property $path slack}]
   return [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
@@ -64,7 +49,8 @@ proc worst {args} {
 puts $summary "setup WNS (SS)    [worst -corner slow -path_delay max] ps"
 puts $summary [format "setup TNS         %.1f ps (worst corner per endpoint)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary "hold WNS (FF)     [worst -corner fast -path_delay min] ps, ideal clocks"
-puts $summary "update loop (SS)  [worst -corner slow -path_delay max -from $loop_starts -to $loop_ends] ps"
+source [file dirname [info script]]/accumulator.tcl
+accumulator_report $summary $out slow
 flush $summary
 
 # CONGESTION
