@@ -92,8 +92,11 @@ rules:
 - Patches start on the lanes in header order. When several patches start in one beat, the
   lowest lane carries the oldest. So the four lanes of a beat hold four different patches.
 - The header of a patch may come before, during or after its points.
-- Patch n does not start on a lane before header n-8 has been accepted.
-- Patch n does not start on a lane while patch n-64 still has points to send.
+- Patch n does not start on a lane before header n-8 has been accepted (it may start on the
+  edge that accepts it).
+- Patch n does not start on a lane while patch n-64 still has points to send (it may start in
+  the beat that carries that patch's last point).
+- A lane inside a patch never waits for a header to be accepted before its next point.
 
 The block may hold any lane back with ``pt_ready`` low, but no wait is unbounded while the
 rules are kept and ``srv_ready`` is eventually high.
@@ -105,7 +108,8 @@ The input ports are held back only for want of room, so that headers sent ahead 
 points are taken at one a cycle and the points of 16-point patches at one beat a cycle, which
 the sustained rates need. Room runs short when the accumulator slots or the 64 patch entries
 are all held, when header bank 0 is busy with survivor reads, when two lanes meet on one point
-bank after an idle, and when the completion throttle keeps the verdict bound. The rule below
+bank after an idle, when survivor reads delay the pair writes of a lane that has just ended a
+patch, and when the completion throttle keeps the verdict bound. The rule below
 names conditions under which none of these can act, and each ready must then be high. The
 block has at least 12 accumulator slots.
 
@@ -117,13 +121,15 @@ cycles after it completed. A patch may end within three points when its header w
 less than 4 cycles ago or not at all, or when it has three points or fewer still to send (a
 count of 4 or less for a patch that has not started).
 
-From the eighth cycle after ``core_rst_n`` rises:
+Each condition is taken after the edge that starts the cycle, and the last n cycles are the n
+cycles before it. From the eighth cycle after ``core_rst_n`` rises:
 
 - ``hdr_ready`` is high in every cycle in which fewer than 12 patches are open, no survivor is
   waiting, no survivor beat has left in the last 8 cycles, and no point has been accepted for
   the next header's patch, the three patches before it or the patch after it.
 - ``pt_ready`` is high in every cycle in which no lane inside a patch has been left out of a
-  beat (or the port has offered none) in the last 16 cycles, no patch on the lanes and none of
+  beat (or the port has offered none) in the last 16 cycles, no last point has been accepted in
+  the last 2 cycles, no patch on the lanes and none of
   the next four to start may end within three points, patch n-48 has left the block for the
   next patch n to start, and either fewer than 12 patches are open or the headers of the next
   six patches to start have been accepted.
@@ -139,24 +145,24 @@ low the beat and its flags hold.
 
 Header beat (``srv_header`` = 1):
 
-=========  ===============  ======================================================
-Bits       Field            Content
-=========  ===============  ======================================================
-255:0      header           The low half of the header beat, as received
-271:256    x_min            BF16 bound
-287:272    x_max            BF16
-303:288    y_min            BF16
-319:304    y_max            BF16
-335:320    z_min            BF16
-351:336    z_max            BF16
-367:352    w_min            BF16
-383:368    w_max            BF16
-415:384    displacement     FP32 d as used (see Frustum test)
-416        non_finite       A coordinate of the patch was infinite or NaN
-417        displacement_nan The displacement bound was NaN
-418        count_error      The count error status was set (see Status)
+=========  =================  ======================================================
+Bits       Field              Content
+=========  =================  ======================================================
+255:0      header             The low half of the header beat, as received
+271:256    x_min              BF16 bound
+287:272    x_max              BF16
+303:288    y_min              BF16
+319:304    y_max              BF16
+335:320    z_min              BF16
+351:336    z_max              BF16
+367:352    w_min              BF16
+383:368    w_max              BF16
+415:384    displacement       FP32 d as used (see Frustum test)
+416        non_finite         A coordinate of the patch was infinite or NaN
+417        displacement_nan   The displacement bound was NaN
+418        count_error        The count error status was set (see Status)
 511:419    zero
-=========  ===============  ======================================================
+=========  =================  ======================================================
 
 Point beat j (from 0) carries points 4j to 4j+3 in lanes 0 to 3, in the layout of the point
 port. A point whose index is at or above the count is sent as zero.
@@ -197,7 +203,8 @@ Verdict
 
 A patch survives when the count error status is set, when it is non-finite, or when its
 displacement bound is NaN. Otherwise it is culled when any enabled test culls it. The three
-enables and the eye position are registers.
+enables and the eye position are registers. A patch uses the enables as they are when its
+verdict is made.
 
 Frustum test. The effective displacement bound d' is +0 for any d at or below zero (including
 -0 and -infinity), 2^-126 for a positive subnormal d, and d otherwise. A NaN d gives a d' of
@@ -210,7 +217,7 @@ the widened bounds the patch is culled when any of these holds:
 - z_min > w_max, or z_max < 0
 
 Cone test. With apex a, eye e, axis n and cutoff c, the patch is back-facing when
-t >= c |v|, where v = a - e and t = v . n. The test never culls when any of a, e, n or c is
+t >= c ``|v|``, where v = a - e and t = v . n. The test never culls when any of a, e, n or c is
 subnormal, infinite or NaN, or when any value named below for the sign of c that applies is
 infinite. Otherwise, for each
 component i:
@@ -219,11 +226,11 @@ component i:
 - u_i = lo_i when n_i >= 0, else hi_i, and p_i = RD(u_i n_i)
 - T = S_RD(p_0, p_1, p_2)
 
-For c >= 0, with m_i the larger of |lo_i| and |hi_i|, s_i = RU(m_i m_i),
+For c >= 0, with m_i the larger of ``|lo_i|`` and ``|hi_i|``, s_i = RU(m_i m_i),
 V = S_RU(s_0, s_1, s_2) and Q = RU(c c), the patch is culled when T >= 0 and T T >= Q V.
 
-For c < 0, with m_i zero when lo_i <= 0 <= hi_i and otherwise the smaller of |lo_i| and
-|hi_i|, s_i = RD(m_i m_i), V = S_RD(s_0, s_1, s_2) and Q = RD(c c), the patch is culled
+For c < 0, with m_i zero when lo_i <= 0 <= hi_i and otherwise the smaller of ``|lo_i|`` and
+``|hi_i|``, s_i = RD(m_i m_i), V = S_RD(s_0, s_1, s_2) and Q = RD(c c), the patch is culled
 when T >= 0 or T T <= Q V.
 
 The three-term sums S_RD and S_RU are bounds with a single rounding. With 2^E the largest
@@ -245,36 +252,36 @@ Registers
 The register port is a four-phase handshake on ``cfg_clk``. The requester raises ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, holds them until ``reg_ack`` is
 high, and then drops ``reg_req``. The block drops ``reg_ack`` after it sees ``reg_req`` low,
-and a new request may be raised once ``reg_ack`` is low. ``reg_rdata`` is valid while
+within 16 cfg_clk cycles, and a new request may be raised once ``reg_ack`` is low. ``reg_rdata`` is valid while
 ``reg_ack`` is high (zero after a write). An access has taken effect in the core domain
 before ``reg_ack`` rises, which happens within 16 cfg_clk cycles when neither reset is
 active.
 
 All registers are in the core domain. Addresses not listed read as zero and ignore writes.
 
-=======  ============  ======  =========  ==================================================
-Addr     Name          Access  Reset      Content
-=======  ============  ======  =========  ==================================================
-0x00     CONTROL       RW      0x7        Bit 0 frustum test, bit 1 cone test, bit 2 zero-factor
-                                          rule enabled; other bits read 0
-0x01     EYE_X         RW      0          Eye position, shadow copy, FP32
-0x02     EYE_Y         RW      0          Shadow copy
-0x03     EYE_Z         RW      0          Shadow copy
-0x04     EYE_COMMIT    W       --         A write of any value copies the shadow eye to the
-                                          live eye in one core cycle; reads 0
-0x05     EYE_LIVE_X    R       0          Live eye position used by the cone test
-0x06     EYE_LIVE_Y    R       0
-0x07     EYE_LIVE_Z    R       0
-0x08     STATUS        R       0          Bit 0 count error (sticky until core reset)
-0x09     LATENCY       RW      0          Largest verdict latency since reset, in cycles;
-                                          a write clears it
-0x10     CULLED_FRUSTUM RW     0          Culled patches that the frustum test culled
-0x11     CULLED_CONE   RW      0          Culled patches that the cone test culled
-0x12     CULLED_ZERO   RW      0          Culled patches that the zero-factor rule culled
-0x13     PATCHES       RW      0          Verdicts made
-0x14     SURVIVORS     RW      0          Verdicts that kept the patch
-0x1F     ID            R       0x50435501 Block identifier
-=======  ============  ======  =========  ==================================================
+=======  ==============  ======  ===========  ==================================================
+Addr     Name            Access  Reset        Content
+=======  ==============  ======  ===========  ==================================================
+0x00     CONTROL         RW      0x7          Bit 0 frustum test, bit 1 cone test, bit 2 zero-factor
+                                              rule enabled; other bits read 0
+0x01     EYE_X           RW      0            Eye position, shadow copy, FP32
+0x02     EYE_Y           RW      0            Shadow copy
+0x03     EYE_Z           RW      0            Shadow copy
+0x04     EYE_COMMIT      W       --           A write of any value copies the shadow eye to the
+                                              live eye in one core cycle; reads 0
+0x05     EYE_LIVE_X      R       0            Live eye position used by the cone test
+0x06     EYE_LIVE_Y      R       0
+0x07     EYE_LIVE_Z      R       0
+0x08     STATUS          R       0            Bit 0 count error (sticky until core reset)
+0x09     LATENCY         RW      0            Largest verdict latency since reset, in cycles;
+                                              a write clears it
+0x10     CULLED_FRUSTUM  RW      0            Culled patches that the frustum test culled
+0x11     CULLED_CONE     RW      0            Culled patches that the cone test culled
+0x12     CULLED_ZERO     RW      0            Culled patches that the zero-factor rule culled
+0x13     PATCHES         RW      0            Verdicts made
+0x14     SURVIVORS       RW      0            Verdicts that kept the patch
+0x1F     ID              R       0x50435501   Block identifier
+=======  ==============  ======  ===========  ==================================================
 
 The counters are 32 bits and wrap. A culled patch counts under every enabled test that culled
 it. A write loads the written value.
@@ -284,9 +291,11 @@ Status
 
 The count error bit is set when a patch completes with a number of points other than its
 header's count, when a header's count lies outside 3 to 16, or when a lane sends a 17th point
-for one patch (that point and any later ones of the patch are dropped). The patch that set it,
-and every patch whose verdict is made after it, survive until the next core reset, because
-the patch numbering can no longer be trusted. Point beats of such a patch carry undefined
+for one patch (that point and any later ones of the patch are dropped, and the last flag of a
+dropped point still ends the patch). A header whose count lies outside 3 to 16 sets the bit by
+the time its own patch's verdict is made. Whether patches whose verdicts come in between
+survive is free. The patch that set it, and every patch whose verdict is made after it,
+survive until the next core reset, because the patch numbering can no longer be trusted. Point beats of such a patch carry undefined
 point data, and their number follows the header's count clamped to 3 to 16. A patch whose
 last point never comes holds the survivor stream until reset.
 
@@ -321,8 +330,13 @@ reset falls until at most 6 core_clk cycles after it rises, and ``srv_valid`` is
 same span. The hull pass and the tessellator reset their side of the ports with the same
 reset. A register access that is pending completes after the reset, against the reset values.
 
-``cfg_rst_n`` alone clears the register port's own side: ``reg_ack`` falls and no request is
-taken until the reset ends. Registers in the core domain and the patch traffic are not
+``cfg_rst_n`` alone clears the register port's own side: ``reg_ack`` is low from at most 4
+cfg_clk cycles after the reset falls, and no request is taken until the reset ends. Registers in the core domain and the patch traffic are not
 disturbed. A write that the core had already performed stands.
+
+When both resets are low at once, every register holds its reset value after both have ended,
+and no access requested before them is performed.
+
+``cfg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low.
 
 The SRAM contents survive a reset, but no stale contents can reach the survivor port.
