@@ -431,7 +431,7 @@ def counts_run(rng, scene):
 
 # Lanes 0 to 3 of the reissue_wait groups, and the slot_wait blocks of two 16-point patches and
 # twelve 3-point patches
-REISSUE_COUNTS = (15, 14, 10, 6)
+REISSUE_COUNTS = (13, 16, 12, 8)
 SLOT_BLOCK = 14
 
 
@@ -901,7 +901,7 @@ def check_content(folder):
     _, records = decode_run(folder, "reissue_wait")
     counts = [model.field(record, model.COUNT, 8) for record in records]
     if counts != [REISSUE_COUNTS[number % 4] for number in range(len(records))]:
-        errors.append("reissue_wait: the groups are not of 15, 14, 10 and 6 points")
+        errors.append("reissue_wait: the groups are not of 13, 16, 12 and 8 points")
     if not all(record >> SURVIVE_A & 1 for record in records):
         errors.append("reissue_wait: every patch must survive")
 

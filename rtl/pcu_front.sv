@@ -23,8 +23,8 @@ module pcu_front #(
     input  logic          hw_ready,
     output logic [5:0]    hw_sent_entry,   // header word that the store took on the last edge
     output logic [255:0]  hw_sent_data,
-    output logic [3:0]    pw_valid,
-    input  logic [3:0]    pw_ready,
+    output logic [3:0]    pw_valid,        // lane hands a word on, within its credit
+    input  logic [3:0]    pw_ready,        // a word of the lane went to its bank
     output logic [23:0]   pw_sent_entry,   // pair words that the store took on the last edge
     output logic [11:0]   pw_sent_pair,
     output logic [11:0]   pw_sent_rot,
@@ -91,6 +91,7 @@ module pcu_front #(
   logic [6:0]  header_patch;
   logic [4:0]  done_valid;
   logic [4:0]  may_be_done;
+  logic [3:0]  queue_backlog;
 
   pcu_throttle #(
       .BUDGET(BUDGET)
@@ -112,6 +113,7 @@ module pcu_front #(
       .header_next  (header_patch),
       .point_next   (point_next),
       .accepted     (accepted),
+      .queue_backlog(queue_backlog),
       .stop_points  (stop_points),
       .stop_headers (stop_headers)
   );
@@ -211,6 +213,31 @@ module pcu_front #(
       .free_slot     (free_slot)
   );
 
+  // WRITE QUEUE CREDITS
+
+  // Each lane counts its pair words from the handshake until a bank takes
+  // them, the word in flight included, against the three places of its
+  // queue. A word is handed on while a place is free after this cycle's
+  // pop, so the lanes keep the rate of a queue that takes words on the
+  // handshake.
+  logic [3:0] lane_pw_valid;
+  logic [3:0] lane_room;
+  logic [1:0] queue_words [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_credit
+    assign lane_room[lane] = queue_words[lane] != 2'd3 || pw_ready[lane];
+    assign pw_valid[lane] = lane_pw_valid[lane] && lane_room[lane];
+    assign queue_backlog[lane] = queue_words[lane] == 2'd3 || (queue_words[lane] == 2'd2 && !pw_ready[lane]);
+
+    always_ff @(posedge clk) begin
+      if (unit_rst[3+lane]) begin
+        queue_words[lane] <= '0;
+      end else begin
+        queue_words[lane] <= queue_words[lane] + 2'(pw_valid[lane]) - 2'(pw_ready[lane]);
+      end
+    end
+  end
+
   // BOUND LANES
 
   logic [4*SLOTS-1:0]    read_select_lane;
@@ -249,8 +276,8 @@ module pcu_front #(
         .start_grant    (start_grant[lane]),
         .start_slot     (start_slot[TAG_BITS*lane +: TAG_BITS]),
         .start_patch    (start_patch[7*lane +: 7]),
-        .pw_valid       (pw_valid[lane]),
-        .pw_ready       (pw_ready[lane]),
+        .pw_valid       (lane_pw_valid[lane]),
+        .pw_ready       (lane_room[lane]),
         .pw_sent_entry  (pw_sent_entry[6*lane +: 6]),
         .pw_sent_pair   (pw_sent_pair[3*lane +: 3]),
         .pw_sent_rot    (pw_sent_rot[3*lane +: 3]),

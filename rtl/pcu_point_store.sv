@@ -1,10 +1,10 @@
-// Eight point banks with a two-word write queue per lane.
+// Eight point banks with a three-word write queue per lane.
 module pcu_point_store (
     input  logic          clk,
     input  logic          rst,
     input  logic          scan_en,
-    input  logic [3:0]    pw_valid,
-    output logic [3:0]    pw_ready,
+    input  logic [3:0]    pw_valid,        // lane hands a word on, within its credit
+    output logic [3:0]    pw_ready,        // a word of the lane went to its bank, one credit back
     output logic [3:0]    sent,            // handshake of the last edge, word in flight
     input  logic [23:0]   sent_entry,
     input  logic [11:0]   sent_pair,
@@ -14,8 +14,8 @@ module pcu_point_store (
     input  logic [7:0]    read_mask_next,  // read_mask after this edge
     input  logic [5:0]    read_entry,
     output logic [2047:0] read_data,
-    output logic [7:0]    queued_valid,    // lane k head at 2k, second word at 2k+1
-    output logic [47:0]   queued_entry
+    output logic [11:0]   queued_valid,    // lane k head at 3k, then the second and third words
+    output logic [71:0]   queued_entry
 );
 
   // LANE QUEUES
@@ -32,31 +32,33 @@ module pcu_point_store (
   // next, so the queue's gate enables start at a register next to it.
   logic [3:0] queue_ready;
 
+  // The front counts each lane's words from its handshake until the bank
+  // takes them, and hands a word on only while the count leaves a place
+  // free. Each pop returns a place, so pw_ready leaves the grant flops.
+  assign pw_ready = head_pop;
+
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [2:0] bank;
     logic       second_valid;
     logic [5:0] second_entry;
+    logic       third_valid;
+    logic [5:0] third_entry;
 
     assign bank = sent_pair[3*lane +: 3] + sent_rot[3*lane +: 3];
-
-    // Room is judged after this cycle's push and pop, so the queue keeps the
-    // rate of a queue that takes its words on the handshake. Counted without
-    // the pop, the room stalled the lanes often enough for the input
-    // throttle to stop both ports for good in one of the bench runs.
-    assign pw_ready[lane] = second_valid ? head_pop[lane] : !(sent[lane] && head_valid[lane] && !head_pop[lane]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         sent[lane] <= 1'b0;
       end else begin
-        sent[lane] <= pw_valid[lane] && pw_ready[lane];
+        sent[lane] <= pw_valid[lane];
       end
     end
 
     logic [255:0] head_next_data;
 
     pcu_write_queue #(
-        .WIDTH(259)
+        .WIDTH(259),
+        .DEPTH(3)
     ) queue (
         .clk         (clk),
         .rst         (rst),
@@ -72,18 +74,19 @@ module pcu_point_store (
         .head_next_valid(head_next_valid[lane]),
         .head_next_data({head_next_bank[lane], head_next_data}),
         .second_valid(second_valid),
-        .second_entry(second_entry)
+        .second_entry(second_entry),
+        .third_valid (third_valid),
+        .third_entry (third_entry)
     );
 
-    assign queued_valid[2*lane] = head_valid[lane];
-    assign queued_valid[2*lane+1] = second_valid;
-    assign queued_entry[12*lane +: 6] = head_entry[lane];
-    assign queued_entry[12*lane+6 +: 6] = second_entry;
+    assign queued_valid[3*lane +: 3] = {third_valid, second_valid, head_valid[lane]};
+    assign queued_entry[18*lane +: 18] = {third_entry, second_entry, head_entry[lane]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       lane_room: assert ((sent & ~queue_ready) == '0);
+      credit_word: assert ((head_pop & ~head_valid) == '0);
     end
   end
 

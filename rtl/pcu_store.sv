@@ -7,8 +7,8 @@ module pcu_store (
     output logic          hw_ready,
     input  logic [5:0]    hw_sent_entry,   // word of the last edge's handshake
     input  logic [255:0]  hw_sent_data,
-    input  logic [3:0]    pw_valid,
-    output logic [3:0]    pw_ready,
+    input  logic [3:0]    pw_valid,        // lane hands a word on, within its credit
+    output logic [3:0]    pw_ready,        // a word of the lane went to its bank
     input  logic [23:0]   pw_sent_entry,   // words of the last edge's handshakes
     input  logic [11:0]   pw_sent_pair,
     input  logic [11:0]   pw_sent_rot,
@@ -92,8 +92,8 @@ module pcu_store (
   // POINT BANKS
 
   logic [2047:0] point_read;
-  logic [7:0]    point_queued_valid;
-  logic [47:0]   point_queued_entry;
+  logic [11:0]   point_queued_valid;
+  logic [71:0]   point_queued_entry;
 
   pcu_point_store point_store (
       .clk         (clk),
@@ -184,7 +184,9 @@ module pcu_store (
       .head_data   (header_data),
       .head_pop    (!header_queue_read),
       .second_valid(header_second_valid),
-      .second_entry(header_second_entry)
+      .second_entry(header_second_entry),
+      .third_valid (),
+      .third_entry ()
   );
 
   pcu_sram_64x256 header_bank_low (
@@ -217,7 +219,9 @@ module pcu_store (
       .head_data   (info_data),
       .head_pop    (!info_queue_read),
       .second_valid(info_second_valid),
-      .second_entry(info_second_entry)
+      .second_entry(info_second_entry),
+      .third_valid (),
+      .third_entry ()
   );
 
   assign header_read_allowed = !info_second_valid && !(info_valid && header_read && info_push);
@@ -237,34 +241,34 @@ module pcu_store (
   // taken it. The handshake cycle itself is left out, because it waits on the
   // slot allocation, and no patch can have its verdict by then: a header is
   // written on its take, and a pair no later than the take of its point.
-  logic [16:0] pending_valid;
-  logic [5:0]  pending_entry [17];
+  logic [20:0] pending_valid;
+  logic [5:0]  pending_entry [21];
 
   always_comb begin
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 12; index++) begin
       pending_valid[index] = point_queued_valid[index];
       pending_entry[index] = point_queued_entry[6*index +: 6];
     end
     for (int lane = 0; lane < 4; lane++) begin
-      pending_valid[8+lane] = point_sent[lane];
-      pending_entry[8+lane] = pw_sent_entry[6*lane +: 6];
+      pending_valid[12+lane] = point_sent[lane];
+      pending_entry[12+lane] = pw_sent_entry[6*lane +: 6];
     end
-    pending_valid[12] = header_sent;
-    pending_entry[12] = hw_sent_entry;
-    pending_valid[13] = header_valid;
-    pending_entry[13] = header_entry;
-    pending_valid[14] = header_second_valid;
-    pending_entry[14] = header_second_entry;
-    pending_valid[15] = info_valid;
-    pending_entry[15] = info_entry;
-    pending_valid[16] = info_second_valid;
-    pending_entry[16] = info_second_entry;
+    pending_valid[16] = header_sent;
+    pending_entry[16] = hw_sent_entry;
+    pending_valid[17] = header_valid;
+    pending_entry[17] = header_entry;
+    pending_valid[18] = header_second_valid;
+    pending_entry[18] = header_second_entry;
+    pending_valid[19] = info_valid;
+    pending_entry[19] = info_entry;
+    pending_valid[20] = info_second_valid;
+    pending_entry[20] = info_second_entry;
   end
 
   always_comb begin
     next_drained = 1'b1;
     retire_drained = 1'b1;
-    for (int index = 0; index < 17; index++) begin
+    for (int index = 0; index < 21; index++) begin
       if (pending_valid[index] && pending_entry[index] == next_entry) begin
         next_drained = 1'b0;
       end

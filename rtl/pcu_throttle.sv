@@ -19,6 +19,7 @@ module pcu_throttle #(
     input  logic [6:0]  header_next,    // next header for the header stage
     input  logic [6:0]  point_next,     // next patch to start on a lane
     input  logic [6:0]  accepted,       // headers accepted so far
+    input  logic [3:0]  queue_backlog,  // lane write queue has fewer than two places after this cycle
     output logic        stop_points,
     output logic        stop_headers
 );
@@ -133,8 +134,27 @@ module pcu_throttle #(
   assign points_alone = !header_ready && !header_now && waiting == 5'd0 && arriving_ready == 3'd0
                       && arriving_late == 3'd0 && lane_total < 4'(BUDGET);
 
+  // LAST POINTS
+
+  // A last point that waits for its lane's write queue completes behind
+  // patches that the count above has already let in. A beat admitted now
+  // reaches the skid two cycles later, with a point at most two places past
+  // the lane's hand-off index, and the lane sends at most one pair word
+  // before a last point there. The port is therefore held while a lane that
+  // may end in that beat has fewer than two free places in its queue.
+  logic [3:0] may_end;
+  logic       hold_last;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      may_end[lane] = lane_active[lane] ? !far(lane_patch[7*lane +: 7], lane_index[5*lane +: 5])
+                                        : lane_valid[lane] && !starts_far;
+    end
+    hold_last = |(may_end & queue_backlog);
+  end
+
   // A port is held only when its next beat could add a completion.
-  assign stop_points = over && lane_soon != 3'd0 && !points_alone;
+  assign stop_points = (over && lane_soon != 3'd0 && !points_alone) || hold_last;
   assign stop_headers = over && header_soon != 2'd0;
 
 endmodule

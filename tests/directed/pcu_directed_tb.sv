@@ -13,7 +13,7 @@ module pcu_directed_tb;
   // The reissue unit is ready to take the survivor at its head, its bank-1 word is written, and
   // a pair word or header-bank-0 word of the entry is still on its way to the banks. Such a cycle
   // must hold the take back. A take in such a cycle reads ahead of a write.
-  localparam int POINT_AND_HEADER_WORDS = 15;  // pending words 0 to 14 of pcu_store
+  localparam int POINT_AND_HEADER_WORDS = 19;  // pending words 0 to 18 of pcu_store
   longint reissue_held;
   longint reissue_early;
   longint reissue_takes;
@@ -33,7 +33,7 @@ module pcu_directed_tb;
     ready = bench.dut.store.reissue.issue_ok && !bench.dut.store.reissue.busy
             && bench.dut.store.reissue.next_has_verdict && bench.dut.store.reissue.next_survive
             && bench.dut.store.header_read_allowed && !bench.dut.store.unit_rst[0]
-            && !word_pending(POINT_AND_HEADER_WORDS, 16);
+            && !word_pending(POINT_AND_HEADER_WORDS, 20);
     waiting = word_pending(0, POINT_AND_HEADER_WORDS - 1);
     if (ready && waiting && !bench.dut.store.reissue.take) begin
       reissue_held++;
