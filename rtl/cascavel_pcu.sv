@@ -85,7 +85,7 @@ module cascavel_pcu #(
   logic [5:0]    hw_sent_entry;
   logic [255:0]  hw_sent_data;
   logic [3:0]    pw_valid;
-  logic [3:0]    pw_ready;
+  logic [3:0]    pw_credit;
   logic [23:0]   pw_sent_entry;
   logic [11:0]   pw_sent_pair;
   logic [11:0]   pw_sent_rot;
@@ -125,7 +125,7 @@ module cascavel_pcu #(
       .hw_sent_entry(hw_sent_entry),
       .hw_sent_data (hw_sent_data),
       .pw_valid     (pw_valid),
-      .pw_ready     (pw_ready),
+      .pw_credit    (pw_credit),
       .pw_sent_entry(pw_sent_entry),
       .pw_sent_pair (pw_sent_pair),
       .pw_sent_rot  (pw_sent_rot),
@@ -154,7 +154,7 @@ module cascavel_pcu #(
       .hw_sent_entry(hw_sent_entry),
       .hw_sent_data(hw_sent_data),
       .pw_valid  (pw_valid),
-      .pw_ready  (pw_ready),
+      .pw_credit (pw_credit),
       .pw_sent_entry(pw_sent_entry),
       .pw_sent_pair(pw_sent_pair),
       .pw_sent_rot(pw_sent_rot),

@@ -24,7 +24,7 @@ module pcu_front #(
     output logic [5:0]    hw_sent_entry,   // header word that the store took on the last edge
     output logic [255:0]  hw_sent_data,
     output logic [3:0]    pw_valid,        // lane hands a word on, within its credit
-    input  logic [3:0]    pw_ready,        // a word of the lane went to its bank
+    input  logic [3:0]    pw_credit,       // a word of the lane went to its bank
     output logic [23:0]   pw_sent_entry,   // pair words that the store took on the last edge
     output logic [11:0]   pw_sent_pair,
     output logic [11:0]   pw_sent_rot,
@@ -225,15 +225,15 @@ module pcu_front #(
   logic [1:0] queue_words [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_credit
-    assign lane_room[lane] = queue_words[lane] != 2'd3 || pw_ready[lane];
+    assign lane_room[lane] = queue_words[lane] != 2'd3 || pw_credit[lane];
     assign pw_valid[lane] = lane_pw_valid[lane] && lane_room[lane];
-    assign queue_backlog[lane] = queue_words[lane] == 2'd3 || (queue_words[lane] == 2'd2 && !pw_ready[lane]);
+    assign queue_backlog[lane] = queue_words[lane] == 2'd3 || (queue_words[lane] == 2'd2 && !pw_credit[lane]);
 
     always_ff @(posedge clk) begin
       if (unit_rst[3+lane]) begin
         queue_words[lane] <= '0;
       end else begin
-        queue_words[lane] <= queue_words[lane] + 2'(pw_valid[lane]) - 2'(pw_ready[lane]);
+        queue_words[lane] <= queue_words[lane] + 2'(pw_valid[lane]) - 2'(pw_credit[lane]);
       end
     end
   end

@@ -4,7 +4,7 @@ module pcu_point_store (
     input  logic          rst,
     input  logic          scan_en,
     input  logic [3:0]    pw_valid,        // lane hands a word on, within its credit
-    output logic [3:0]    pw_ready,        // a word of the lane went to its bank, one credit back
+    output logic [3:0]    pw_credit,       // a word of the lane went to its bank, one credit back
     output logic [3:0]    sent,            // handshake of the last edge, word in flight
     input  logic [23:0]   sent_entry,
     input  logic [11:0]   sent_pair,
@@ -34,8 +34,8 @@ module pcu_point_store (
 
   // The front counts each lane's words from its handshake until the bank
   // takes them, and hands a word on only while the count leaves a place
-  // free. Each pop returns a place, so pw_ready leaves the grant flops.
-  assign pw_ready = head_pop;
+  // free. Each pop returns a place, so pw_credit leaves the grant flops.
+  assign pw_credit = head_pop;
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     logic [2:0] bank;

@@ -8,7 +8,7 @@ module pcu_store (
     input  logic [5:0]    hw_sent_entry,   // word of the last edge's handshake
     input  logic [255:0]  hw_sent_data,
     input  logic [3:0]    pw_valid,        // lane hands a word on, within its credit
-    output logic [3:0]    pw_ready,        // a word of the lane went to its bank
+    output logic [3:0]    pw_credit,       // a word of the lane went to its bank
     input  logic [23:0]   pw_sent_entry,   // words of the last edge's handshakes
     input  logic [11:0]   pw_sent_pair,
     input  logic [11:0]   pw_sent_rot,
@@ -100,7 +100,7 @@ module pcu_store (
       .rst         (unit_rst[1]),
       .scan_en     (scan_en),
       .pw_valid    (pw_valid),
-      .pw_ready    (pw_ready),
+      .pw_credit   (pw_credit),
       .sent        (point_sent),
       .sent_entry  (pw_sent_entry),
       .sent_pair   (pw_sent_pair),

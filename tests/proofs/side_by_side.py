@@ -23,7 +23,7 @@ TIMEOUT = 3600
 # Each is (file, text found exactly once, replacement).
 ACCUMULATOR_RESET = ("pcu_front.sv", ".rst            (unit_rst[7]),", ".rst            (1'b0),")
 NO_POINT_WAIT = ("pcu_store.sv", "if (pending_valid[index] && pending_entry[index] == next_entry) begin",
-                 "if (index >= 15 && pending_valid[index] && pending_entry[index] == next_entry) begin")
+                 "if (index >= 19 && pending_valid[index] && pending_entry[index] == next_entry) begin")
 NO_WAIT = ("pcu_store.sv", "if (pending_valid[index] && pending_entry[index] == next_entry) begin",
            "if (1'b0 && pending_valid[index] && pending_entry[index] == next_entry) begin")
 STALE_FLAG = ("pcu_accumulator.sv", "merged[128] = incoming[128] || (!fold_first[lane] && operand[128]);",
