@@ -39,6 +39,7 @@ module cascavel_pcu #(
   logic       cfg_rst_sync;
   logic       register_rst;              // registers and bridge
   logic       cfg_rst;
+  logic       cfg_rst_core;              // cfg reset pin in the core domain
 
   pcu_reset_sync core_reset_sync (
       .clk        (core_clk),
@@ -68,6 +69,14 @@ module cascavel_pcu #(
   always_ff @(posedge cfg_clk) begin
     cfg_rst <= cfg_rst_sync;
   end
+
+  // The bridge's core side also waits out the cfg reset.
+  pcu_reset_sync cfg_reset_core_sync (
+      .clk        (core_clk),
+      .rst_n_async(cfg_rst_n),
+      .test_mode  (test_mode),
+      .rst        (cfg_rst_core)
+  );
 
   // SCAN
 
@@ -210,6 +219,7 @@ module cascavel_pcu #(
       .reg_rdata        (reg_rdata),
       .clk              (core_clk),
       .rst              (register_rst),
+      .cfg_rst_core     (cfg_rst_core),
       .access_valid     (access_valid),
       .access_write     (access_write),
       .access_address   (access_address),

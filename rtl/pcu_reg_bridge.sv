@@ -10,6 +10,7 @@ module pcu_reg_bridge (
     output logic [31:0] reg_rdata,
     input  logic        clk,
     input  logic        rst,
+    input  logic        cfg_rst_core,   // cfg reset pin seen in the clk domain
     output logic        access_valid,
     output logic        access_write,
     output logic [7:0]  access_address,
@@ -91,16 +92,25 @@ module pcu_reg_bridge (
       .q  (request_sync)
   );
 
+  // No access starts while the cfg reset pin is seen low here. The cfg side
+  // clears its request only three cfg_clk edges after the pin falls, later
+  // than a core reset of minimum length can end, so a request cut by the cfg
+  // reset, or one that powered up high, would otherwise be performed after
+  // the core reset.
+  logic access_start;
+
+  assign access_start = request_sync && !acknowledge && !access_valid && !cfg_rst_core;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
     end else begin
-      access_valid <= request_sync && !acknowledge && !access_valid;
+      access_valid <= access_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_sync && !acknowledge && !access_valid) begin
+    if (access_start) begin
       access_write <= held_write;
       access_address <= held_address;
       access_write_data <= held_write_data;

@@ -47,7 +47,7 @@ reason = "the flops become scan flops after the floorplan, are stitched into cha
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain; cfg_rst_n also through one in the core domain, which holds off the register bridge's core side"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -41,8 +41,9 @@ module bridge_proof (
     input logic [31:0] reg_wdata,
     input logic        clk,
     input logic        rst,
+    input logic        cfg_rst_core,
     input logic [31:0] access_read_data
 );
-  bridge_miter miter (.cfg_clk, .cfg_rst, .reg_req, .reg_write, .reg_addr, .reg_wdata, .clk, .rst, .access_read_data);
+  bridge_miter miter (.cfg_clk, .cfg_rst, .reg_req, .reg_write, .reg_addr, .reg_wdata, .clk, .rst, .cfg_rst_core, .access_read_data);
   bridge_environment environment (.cfg_clk, .clk, .cfg_rst);
 endmodule

@@ -7,6 +7,7 @@ module bridge_miter (
     input  logic [31:0] reg_wdata,
     input  logic        clk,
     input  logic        rst,
+    input  logic        cfg_rst_core,
     input  logic [31:0] access_read_data
 );
   logic        gold_ack, gate_ack;
@@ -17,11 +18,11 @@ module bridge_miter (
   logic [31:0] gold_data, gate_data;
 
   pcu_reg_bridge gold (.cfg_clk, .cfg_rst, .reg_req, .reg_write, .reg_addr, .reg_wdata,
-      .reg_ack(gold_ack), .reg_rdata(gold_rdata), .clk, .rst,
+      .reg_ack(gold_ack), .reg_rdata(gold_rdata), .clk, .rst, .cfg_rst_core,
       .access_valid(gold_valid), .access_write(gold_write), .access_address(gold_address),
       .access_write_data(gold_data), .access_read_data);
   pcu_reg_bridge_changed gate (.cfg_clk, .cfg_rst, .reg_req, .reg_write, .reg_addr, .reg_wdata,
-      .reg_ack(gate_ack), .reg_rdata(gate_rdata), .clk, .rst,
+      .reg_ack(gate_ack), .reg_rdata(gate_rdata), .clk, .rst, .cfg_rst_core,
       .access_valid(gate_valid), .access_write(gate_write), .access_address(gate_address),
       .access_write_data(gate_data), .access_read_data);
 
