@@ -1763,6 +1763,43 @@ module pcu_tb;
     drain();
   endtask
 
+  // The cfg side takes the write while the core is in reset, and cfg_rst_n falls with the write
+  // still pending. A core reset of minimum length then ends before the cfg side lowers its
+  // request, on the fourth cfg_clk edge after cfg_rst_n falls. In the other order the core is
+  // released on the first core edge after the cfg reset, as at power-on.
+  task automatic minimum_resets(input logic [7:0] address, input logic [31:0] value, input bit core_first);
+    logic [31:0] cleared [3] = '{0, 0, 0};
+    logic [31:0] zeros [5] = '{0, 0, 0, 0, 0};
+    logic [31:0] data;
+    bit aborted;
+    bit done = 0;
+
+    // WRITE HELD IN CORE RESET
+    @(negedge cfg_clk);
+    fork
+      begin
+        reg_access(1, address, value, data, aborted, 1);
+        done = 1;
+      end
+    join_none
+    @(posedge cfg_clk);
+    core_reset_start(core_first ? RESET_CYCLES : DRAIN_LIMIT);
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    if (!reg_req || reg_ack || core_rst_n) fail($sformatf("write to %02h not pending in core reset when cfg_rst_n falls", address));
+
+    // BOTH RESETS
+    cfg_reset_pulse(RESET_CYCLES, 1);
+    if (!core_first) core_reset_left = 0;
+    core_reset_wait_release();
+    if (!done || !aborted) fail($sformatf("write to %02h not cut by the cfg reset", address));
+    shadow_known = cleared;
+
+    // RESET VALUES
+    check_mapped(32'h7, cleared, cleared, zeros, core_first ? "after both resets, core first" : "after both resets, cfg first");
+    restore_registers();
+  endtask
+
   task automatic run_both_resets();
     int cfg_steps;
     int core_steps;
@@ -1776,6 +1813,9 @@ module pcu_tb;
       for (int offset = 0; offset <= cfg_steps; offset++) reset_iteration(RESET_CFG, offset, write[0]);
       for (int offset = 0; offset <= cfg_steps; offset++) reset_iteration(RESET_BOTH, offset, write[0]);
     end
+    minimum_resets(ADDR_EYE_X, $urandom | 32'h1, 1);
+    minimum_resets(ADDR_CONTROL, 32'($urandom_range(6)), 1);
+    minimum_resets(ADDR_EYE_X, $urandom | 32'h1, 0);
     latency_segment(32);
     finish_run("both_resets");
   endtask
