@@ -5,7 +5,7 @@ PLACED := build/flow/results/asap7/cascavel_pcu/base/3_place.odb
 FINAL_DIR := build/flow/results/asap7/cascavel_pcu/base
 FINAL := $(FINAL_DIR)/6_final.odb
 
-.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses directed proofs bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
+.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses count-error-misses directed proofs bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
 	reset-sim slvt-share scan-shift final-floorplan accumulator
 
 all: flow-ci
@@ -28,16 +28,21 @@ rates:
 liveness:
 	python3 tests/liveness/run_liveness.py --jobs 2
 
-# Seeds whose verdict exceeds the 9-cycle bound by one cycle at SLOTS 24 (a listed miss, so
-# not in CI)
+# Seeds whose verdict exceeded the 9-cycle bound by one cycle at SLOTS 24 before the third
+# write-queue word (not in CI, for time)
 liveness-misses:
 	python3 tests/liveness/run_liveness.py --jobs 2 --slots 24 --seeds 10 27 --no-directed
 
-# Seeds whose verdict exceeds the 9-cycle bound at SLOTS 12 with srv_ready held high, lanes in
-# step and paused in turn (a listed miss, so not in CI)
+# Seeds whose verdict exceeded the 9-cycle bound at SLOTS 12 with srv_ready held high, lanes in
+# step and paused in turn, before the third write-queue word (not in CI, for time)
 verdict-misses:
 	python3 tests/proofs/side_by_side.py plain --profile row --seeds 24 51 55 69 --patches 6000 \
 		--plusargs +serve_high --jobs 2
+
+# Seeds of the reset profile whose verdict exceeds the 9-cycle bound after the count error
+# status is set (a listed miss, so not in CI)
+count-error-misses:
+	python3 tests/proofs/side_by_side.py plain --profile resets --seeds 13 156 --patches 4000 --jobs 2
 
 # Directed runs of the testbench at SLOTS 12 with probes inside the block: the reissue unit held
 # behind a queued pair word of its entry, and a lane waiting for a slot beside a completing last

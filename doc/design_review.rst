@@ -84,7 +84,7 @@ testbench of commit 5608963 (SLOTS 12) and the runs in ``runs/``.
        8 cycles per patch.
      - serious
      - Rotation r chosen at point 0 from the lane and the accepted-beat count and kept per
-       entry, so lanes never meet on a bank. Each lane has a write queue of two words.
+       entry, so lanes never meet on a bank. Each lane has a write queue of three words.
      - ``workload`` and ``traffic`` (lanes in step, staggered by two, four and eight beats, at
        random), against the ``patch_cycles_80`` and ``patch_cycles_100`` limits.
      - workload passes (4.0 and 5.0); traffic passes in all 15 classes

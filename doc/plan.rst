@@ -131,6 +131,15 @@ every patch whose header is in, which leaves at most three lanes to count. While
 port is held the lanes can only finish patches whose headers are in, so their count falls to
 zero and the header port follows.
 
+The count treats a last point as handed on once it is accepted, so a last point must never wait
+for its lane's write queue. Before the third queue word, a last point could wait two to five
+cycles behind a full queue and complete after patches that the count had already let in, with
+its verdict 10 or 11 cycles after it was accepted. A beat admitted now reaches the lane two
+cycles later, at most two points past the lane's hand-off index, and the lane sends at most one
+pair word before a last point there. The point port is therefore also held while a lane that
+may end in that beat has fewer than two free places after the cycle's pop. A last point of a
+valid patch is then handed on in the cycle it arrives.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 60 20
@@ -188,8 +197,8 @@ floor(b/2) - 2k at beat b, which lands on bank (floor(b/2) + 2e0) mod 8 for all 
 Survivor reads go first at every bank, then writes by rotating priority. An output beat reads
 pairs 2j and 2j+1, which sit in two adjacent banks. All writes of one beat go to banks of one
 parity, so a read displaces at most one lane's write. Lane idles shift a lane's schedule too,
-so each lane has a write queue of two words, and the point port stalls only when a queue is
-full as the lane's next pair completes.
+so each lane has a write queue of three words. A lane counts its pair words from the handshake
+until a bank takes them, and each bank pop returns a place to it.
 
 Other storage rules:
 
@@ -319,7 +328,8 @@ superset of it, and on the extra cycles the flops load data that nothing reads:
 - A lane's update stage and the accumulator's early read open on every point offered, from
   copies of the lane valid in the point input. Their contents are used only under fold and
   event_valid, which follow the exact take.
-- The second word of a write queue loads on every push.
+- The last word of a lane write queue loads on every push. The second word holds a word that
+  may stay while another arrives, so its gate waits on the pop.
 
 Header and pair writes reach their queues one cycle after the handshake, which adds a cycle to
 the write path and none to the verdict. The store registers the handshake next to the queue

@@ -200,64 +200,58 @@ and dropped both readies. Nothing could then change the count. The throttle now 
 port go on alone in that state (doc/plan.rst, Completion queue and latency), and ``make
 liveness`` passes, with stalls of 4 to 6 cycles.
 
-Seeds 3 to 13 at ``SLOTS`` 12 and 24, run by hand after the fix, pass except seed 10 at
-``SLOTS`` 24, which fails the RTL's 9-cycle verdict assertion at 101,145 ns (the RTL of run 10
-fails it the same way). A last point that waited a cycle for its write queue completed in the
-same cycle as three other patches and left the completion queue fourth. That miss is open.
+Seeds 3 to 13 at ``SLOTS`` 12 and 24, run by hand after the fix, passed except seed 10 at
+``SLOTS`` 24, which failed the RTL's 9-cycle verdict assertion at 101,145 ns (the RTL of run 10
+failed it the same way). A last point that waited a cycle for its write queue completed in the
+same cycle as three other patches and left the completion queue fourth.
 
 The cause was traced in the shortest case, the ``reissue_wait`` lanes with groups of 15, 12, 8
-and 4 points at ``SLOTS`` 12 (Directed runs). A lane hands a point on only while its pair word
-fits into the lane's two-word write queue. Lane 0's point 13 is refused at core cycle 365
-because that queue is full, and its last point, accepted at the end of the same cycle, waits
-behind it and then for the full queue itself, so it is handed on three cycles late. The throttle
-counts every waiting point as handed on at once. With lane 0 and three continuing lanes it
-counted 4 against its budget of 4 and admitted the beat that carries the last points of lanes 1
-to 3, which enter the completion queue ahead of lane 0. Lane 0's verdict then comes 11 cycles
-after its last point was accepted. In the 11 of seeds 1 to 300 of ``row`` (``+serve_high``)
-that fail the bound, the last point waited 2 to 5 cycles for its own write queue, and in 10 of
-them the completion queue was empty when it arrived, so neither ordering by age nor a spare
-place in the throttle's count can restore the bound. A copy in which the lanes never wait
-(a 16-word write queue with its ready tied high, not kept) passed the short case with a latency
-of 8, the four seeds of ``make verdict-misses``, both seeds of ``make liveness-misses`` and seeds
-1 to 1000 of ``row``. It failed seed 51 of ``resets``, where a 2-point patch with a count error
-waited three cycles for a slot, which raises whether the bound applies to a patch with a count
-error. The fix that follows is a point port that holds while any lane's write queue has fewer
-than two free places, with deeper queues and a pending-write check that covers them, at about
-1,036 flops for each added place. It was not made, so the miss stays open.
+and 4 points at ``SLOTS`` 12 (Directed runs). A lane handed a point on only while its pair word
+fitted into the lane's two-word write queue. Lane 0's point 13 was refused at core cycle 365
+because that queue was full, and its last point, accepted at the end of the same cycle, waited
+behind it and then for the full queue itself, so it was handed on three cycles late. The
+throttle counts every waiting point as handed on at once. With lane 0 and three continuing
+lanes it counted 4 against its budget of 4 and admitted the beat that carried the last points
+of lanes 1 to 3, which entered the completion queue ahead of lane 0. Lane 0's verdict then came
+11 cycles after its last point was accepted. A side-by-side search with ``srv_ready`` held
+high and the lanes paused in turn (profile ``row``) failed the bound in 36 of seeds 1 to 1000.
 
-Three versions of that fix were tried on branch ``verdict-fix`` of this repository, at RTL level
-only. The cycle-by-cycle story of seed 51 of ``row`` is the one above: the last point of a
-13-point patch is accepted while its lane's queue holds a pair word in flight and an older word
-for bank 0, which two other lanes and a survivor read also want, and it is taken three cycles
-later. Because ``pt_ready`` is a flop, a ready decided in cycle t admits a beat that reaches the
-skid in cycle t+2, behind one that may arrive at t+1, so any hold has to judge the queues two
-cycles ahead. A first hold that looked one cycle ahead still failed 11 of seeds 1 to 1000.
+The fix is a third word in each lane's write queue and a point port that holds near a patch end
+(doc/plan.rst, Completion queue and latency). Because ``pt_ready`` is a flop, a ready decided in
+cycle t admits a beat that reaches the lane in cycle t+2, so the hold judges the queues two
+cycles ahead. A hold alone, with two words, cost rate: traffic with the lanes in step and the
+headers with their last points fell from 4.0 to 4.5 cycles per patch at ``SLOTS`` 12. The
+third word adds 1,073 flops (Yosys with generic gates, 19,206 against 18,133). The runs below
+are of commit 5c73582.
 
-=========================  ==========  ============  ===============  ==============  ===========
-Version                    Added       ``verdict-``  1,000 seeds of   ``make rates``  Commit
-                           flops       ``misses``    ``row``
-=========================  ==========  ============  ===============  ==============  ===========
-Hold only                  0           pass          not run          fails (4.500)   e405597
-Third queue word only      1,064       pass          0 fail           pass            5fd30d2
-Third word and hold        1,064       pass          0 fail           pass            68f2edf
-=========================  ==========  ============  ===============  ==============  ===========
+==========================================  ==================================================
+Run                                         Result
+==========================================  ==================================================
+``make verdict-misses`` (seeds 24, 51, 55,  pass, no assertion
+69 of ``row``)
+``make liveness-misses`` (seeds 10 and 27   pass, longest stall 6
+at ``SLOTS`` 24)
+Seeds 1 to 1000 of ``row``                  0 fail, longest queue wait 9
+``make rates``                              4.0 and 5.0 cycles per patch at ``SLOTS`` 12, 16
+                                            and 24, verdict latency 6 in the workload
+``make liveness``                           8 of 8 pass, longest stall 6
+``make directed``                           pass, with ``reissue_wait`` groups of 13, 16, 12
+                                            and 8 points
+Seeds 1 to 200 of ``resets``                2 fail (13 and 156), latency 11 to 13, each
+                                            after the count error status was set
+==========================================  ==================================================
 
-The hold alone costs rate: traffic with the lanes in step and the headers with their last points
-falls from 4.0 to 4.5 cycles per patch at ``SLOTS`` 12. The third word alone passed every run
-above but bounds no wait by its structure. With the third word and the hold, a last point of a
-valid patch is taken in the cycle that it arrives. That version also passed ``make
-liveness-misses``, ``make liveness``, the model, case and unit checks, ``make directed`` after its
-``reissue_wait`` groups were changed to 13, 16, 12 and 8 points (the old groups no longer made
-the reissue unit wait), the sweep of all 3,120 lane groupings of ``reissue_wait`` (worst latency
-9), and ``signoff run --only lock,design,bench``. Its rates at ``SLOTS`` 12, 16 and 24 equal the
-figures above. About 2,500 cells are added (an estimate from generic gates), and ``hdr_ready``
-and the rules of doc/interface.rst do not change. Synthesis, timing, the mutants, the proofs
-and the ``resets`` profile were not run on it, and a last point behind a point that waited for
-a slot is still not held for.
+The old ``reissue_wait`` groups no longer make the reissue unit wait, so ``make directed``
+fails on them with "the reissue unit never waited", and the new groups reach the case in one
+cycle. On the RTL before the fix, seeds 1 to 200 of ``resets`` also failed twice (107 and 171,
+at 10 and 11 cycles, with the status clear). ``make count-error-misses`` runs seeds 13 and 156
+and fails, a listed miss. In both, a patch after a count error waits for a slot or its verdict
+beside patches that the throttle admitted while the numbering could no longer be trusted, and
+the interface gives no exception to the bound for them.
 
-We did not take it into the block being routed, because an RTL change restarts the build from
-synthesis, which takes 13 to 15 hours to sign-off on the current machine. It goes in with the
-next build that starts from synthesis.
+With the hold, ``pt_ready`` can be low in the two cycles after a lane's last point is accepted
+while that lane's queue still has two or more words, which the readiness rule of
+doc/interface.rst allows.
 
 The watchdog was also seen to fail on mutated copies of ``pcu_throttle`` given with
 ``--replace``, in random run seed 1 at ``SLOTS`` 12. A budget of zero, ``header_in_flight``
@@ -571,7 +565,7 @@ step of ``make ci``.
 
 - ``reissue_wait`` (review row 13). Lanes in step, and lane k idles 4k beats after point 0. The
   idles cancel the bank rotation of lane k, so all four lanes write the same bank in the same
-  beats and their write queues fill. Groups of 15, 14, 10 and 6 points, all surviving, headers
+  beats and their write queues fill. Groups of 13, 16, 12 and 8 points, all surviving, headers
   ahead, ``srv_ready`` high. The probe counts the cycles in which the reissue unit could take the
   survivor at its head (verdict made, room in the output queue, bank-1 word written) while a pair
   word or header-bank-0 word of that entry is still on its way to its bank. The run fails when
@@ -586,19 +580,20 @@ step of ``make ci``.
   a lane's start is refused for want of a free slot while another lane hands on the last point
   of a patch whose header is in, which completes that patch. The run fails when there is none.
 
-The group counts, idle lengths and release point were chosen by sweeping them under the probes,
-and the committed values are ones whose neighbours also reach the case. The figures come from
-commit 0acdf66, whose RTL is that of 513b78e. The twelve sign-off runs still pass with the
-extended testbench (``make bench``, 16 of 16 items).
+The group counts, idle lengths and release point were chosen by sweeping them under the probes.
+With the third write-queue word the old ``reissue_wait`` groups no longer reach their case, and
+the groups became 13, 16, 12 and 8 points, which reach it in one cycle. Their neighbours have
+not been swept again. The figures come from ``run_directed.py --slots 12 16 24`` on commit
+13d49bd.
 
 ============  =====  ===========  ===========  ==========  ================  =======  ===========
 Run           SLOTS  Held takes   Takes ahead  Slot waits  Beside a last     LATENCY  Result
                      (longest)    of a write               point
 ============  =====  ===========  ===========  ==========  ================  =======  ===========
-reissue_wait  12     31 (1)       0            0           0                 8        pass
-reissue_wait  16     31 (1)       0            0           0                 8        pass
-reissue_wait  24     31 (1)       0            0           0                 8        pass
-slot_wait     12     0            0            111         19                9        pass
+reissue_wait  12     1 (1)        0            0           0                 8        pass
+reissue_wait  16     1 (1)        0            0           0                 8        pass
+reissue_wait  24     1 (1)        0            0           0                 8        pass
+slot_wait     12     0            0            97          16                9        pass
 slot_wait     16     0            0            0           0                 9        case not
                                                                                       reached
 slot_wait     24     0            0            0           0                 9        case not

@@ -14,39 +14,39 @@ headers, and an L-shaped outline whose northeast notch takes the tessellator's f
 
 **Not signed off.** RTL freeze was declared on the RTL of run 09, and the outline is fixed from
 its synthesis. Run 10 took the frozen RTL to a routed, filled GDS, and its whole `signoff run`
-ended with `SIGNOFF FAIL`. Since then two RTL changes were made after freeze, each for a reason
-that a check gave (below), and the flow was reworked class by class of miss (runs 13 to 17:
+ended with `SIGNOFF FAIL`. The flow was then reworked class by class of miss (runs 13 to 17:
 routing of the critical nets first, a trim of every register group after the tree, clock
-trunks at the layers' own width, detailed routing one round at a time). Run 18 routed the
-current RTL in detail to no violation and passed routing, DRC and the layout comparison, with
-setup -11.3 ps at one endpoint, hold misses of 4 to 25 ps from input ports and 121 pins over
-the slew limit. The ECO on that routed block (runs 19 to 22: repair with the block's own
-extraction, threshold swaps that move no wire, net-by-net slew repair, placement of only the new
-and resized cells, routing of only the changed nets and their neighbours while every other net
-is held with its patches) met every setup and hold check, but left markers between held nets
-and nets routed again that the router did not count (run 21: 183 in sign-off's routing check,
-2 in its DRC). The router's own rule check, run in tiles with every net regular, lists all of
-those markers, and, run on two GCell grids and kept where both agree, exactly sign-off's markers
-in the two tiles compared; the flow now checks the ECO's result so and routes the nets of each
-marker again until none is left (run 22: 220 markers, then 23, 1 and none in three
-passes). The whole sign-off run on run 22's final database (at d2a8b5a, beside the locked
-limits) ends `SIGNOFF OPEN` in 1 h 35 min: 25 groups pass, routing, DRC, the layout comparison
-and every setup and hold check among them. Still open: 9 pins over the slew limit at SS on two
-nets, 10 clock pins over 60 ps at TT (worst 77.5 ps; clock nets that the ECO routes again lose
-their upper layers), the mutant figure (tool row), the router's peak memory (39.4 GiB, 42.3 GB,
-in run 22's ECO routing) and the verdict latency. A third ECO round's repair stage (run 23)
-buffers both slew nets; it was not routed. Run 24 repeated that stage with clock guides from
-the first routing for clock nets routed again and a hold margin at the input ports, and its
-routing was cut off when the machine was shut down. The build folder of runs 22 to 24 was lost
-with that machine, so run 22's database and views no longer exist. Run 25 rebuilt the block
-from the repository (cfb0b3e) on the new machine: every figure up to global routing and its
-repair repeats run 17's exactly, and so does the first round of detailed routing (81,436
-violations, 40.5 GiB), after which the run was stopped. Run 26 routed run 25's database in
-detail at 86f9fca: eight rounds to no violation in 5 h 46 min, with the same counts in every
-round as run 18 and a layout picture equal to run 18's, so the router is deterministic and
-the ECO rounds start again from run 18's routed block (`5_3_fillcell.odb`, kept in the build
-folder). Its peak was 42.2 GiB (43,237 MB) in the second round, as in run 18.
-Figures below name their run: run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
+trunks at the layers' own width, detailed routing one round at a time), and an ECO on the
+routed block (runs 19 to 22: repair with the block's own extraction, threshold swaps, net-by-net
+slew repair, routing of only the changed nets and their neighbours, and a routing check that
+routes the nets of each marker again). The best result is run 22's: its whole sign-off run (at
+d2a8b5a) ended `SIGNOFF OPEN` with 25 groups passing, routing, DRC, the layout comparison and
+every setup and hold check among them, and left 9 pins over the slew limit at SS, 10 clock pins
+over 60 ps at TT, the mutant figure, the router's peak memory and the verdict latency open. Its
+database was lost with its machine, and so was the build folder of runs 25 and 26, which
+rebuilt and routed the same RTL on the next machine (the router repeated run 18 exactly).
+
+The RTL has three changes after freeze, each for a fault that a check or a probe found:
+- The throttle lets the point port go on alone when it would otherwise hold both ports for good
+  (`make liveness`).
+- A third word in each lane's write queue and a point port that holds near a patch end, so that
+  a last point never waits for its queue (5c73582). The verdict bound now holds in every run of
+  valid traffic, `make verdict-misses` and `make liveness-misses` included; a patch after a
+  count error can still take up to 13 cycles (`make count-error-misses`, a listed miss).
+- The register bridge starts no core-side access while a core_clk copy of `cfg_rst_n` is low
+  (13d49bd). Before it, both resets at their minimum length, the core released first, could
+  perform a pending write, or one from flops that powered up at random, after the core reset
+  (the `both_resets` run now covers it and fails on the old bridge).
+
+The functional SDC now holds `test_mode` and `scan_en` at 0 in every environment, and the flow
+reads a repair variant that frees `scan_en` (`constraints/func_repair.sdc`, not handed off). Run
+27 rebuilds the block from synthesis at 13d49bd (see its record for how far it got). No routed
+database of the current RTL exists yet, so sign-off, the hand-off views and the accumulator's
+figures on the extracted layout are not run. Detailed routing (about 6 hours on this machine),
+the ECO's two rounds and the whole sign-off run (about 5 to 6 hours together) follow on run 27's
+database.
+
+Figures below name their run: run 27 (synthesis to global routing at 13d49bd), run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
 run 23 (repair stage at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
 fixes, routing check and clean-up passes at b2cde21 and 51ce8b7, whole sign-off run at d2a8b5a),
 run 21 (the ECO at 4f4cdd5 with the clean-up pass of 5a637a3, sign-off groups at 4f4cdd5 and the
@@ -74,8 +74,14 @@ Closed:
 - Throttle liveness: a random run with a stall watchdog (`make liveness`) found that the
   throttle of the frozen RTL could hold both input ports for good. The throttle now lets the
   point port go on alone in that state, and `make liveness` passes at SLOTS 12 and 24.
-- Rates at SLOTS 12, 16 and 24 (`make rates`): 4.0 and 5.0 cycles per patch and a verdict
-  latency of 6 in the workload at all three, and 9 in `short` and `late_headers`.
+- Verdict bound on valid traffic (5c73582): `make verdict-misses`, `make liveness-misses` and
+  seeds 1 to 1000 of the side-by-side search with `srv_ready` high pass, where 36 of those
+  1,000 seeds failed before the third write-queue word.
+- Both resets at their minimum length (13d49bd): the `both_resets` run releases the core first
+  from a pending write and reads every register; it fails on the old bridge (EYE_X kept the cut
+  write) and passes on the current one.
+- Rates at SLOTS 12, 16 and 24 (`make rates` at 5c73582): 4.0 and 5.0 cycles per patch and a
+  verdict latency of 6 in the workload at all three, and 9 in `short` and `late_headers`.
 - Readiness rule for `hdr_ready` and `pt_ready` in `doc/interface.rst`, checked every cycle by
   the testbench. It catches one more mutant (24 of 30).
 - Hand-off views (`make handoff`) and their two checks (`make handoff-check`), each seen to fail
@@ -178,19 +184,13 @@ Open:
   reach; with no net held, its first batch passed 44 GiB. The next step is a first
   round with fewer M2 end-of-line keep-outs, and a stage that does not load the Liberty files
   (0.56 GiB).
-- Verdict bound: `make liveness-misses` runs seeds 10 and 27 at SLOTS 24, where a last point
-  that waited a cycle for its write queue reaches the verdict in 10 cycles (the bound is 9). A
-  side-by-side search found the bound broken at SLOTS 12 as well, with `srv_ready` held high and
-  the lanes paused in turn: 36 of 1,000 seeds fail the RTL's own assertion, seed 51 at 11 cycles
-  (`make verdict-misses` runs four of them). The cause is a last point that waits two to five
-  cycles for its lane's full write queue while the throttle counts it as handed on. A copy
-  whose lanes never wait met the bound in all those cases. The fix, a third word in each lane's
-  write queue and a point port that holds near a patch end while a queue could make the last
-  point wait (1,064 flops), is on branch `verdict-fix` (68f2edf). At RTL level it passes both
-  miss targets, seeds 1 to 1000 of the search and `make rates`; synthesis, timing, mutants and
-  proofs were not run on it. It was not taken into the block being routed, because an RTL change
-  restarts the build from synthesis, and it goes in with the next build that does (verification
-  notes, Liveness).
+- Verdict bound after a count error: seeds 13 and 156 of the side-by-side search's `resets`
+  profile (`make count-error-misses`) fail the RTL's 9-cycle assertion at 11 to 13 cycles, each
+  after the count error status was set (2 of seeds 1 to 200; before the third queue word, 2 of
+  200 failed with the status clear). A patch after a count error waits for a slot or its
+  verdict beside patches that the throttle admitted while the numbering could no longer be
+  trusted, and the interface gives the bound no exception for them (verification notes,
+  Liveness).
 - Mutants: 24 of 30 against 26 needed, in the sign-off command's figure. Its proof, which
   replaces a mutant that changes no output, stops undecided after about a minute on this
   design, so the item stands in `signoff/pending` with a reason that starts with 'tool:'. The
@@ -213,9 +213,10 @@ Open:
   run 17a), about 1 h 15 min for each of the ECO's two rounds (run 21: 10 minutes of repair, 60
   of routing), about 2 hours for the routing check and its passes (run 22, at 8 threads), about
   20 minutes to the final database and GDS, and about 1 h 35 min of sign-off (run 22's whole run
-  at 10 jobs), 13 to 15 hours in all. No such build has run to its end in one go; run 22 was
-  built stage by stage, with its check loop partly by hand, and its build folder was lost with
-  the machine after run 24.
+  at 10 jobs), 13 to 15 hours in all. No such build has run to its end in one go, and
+  none fits in one working session of this machine: run 22 was built stage by stage, with its
+  check loop partly by hand, its build folder was lost with the machine after run 24, and run
+  26's routed database with the next machine.
 - Review row 4: on run 10, 17 of 84 `srv_ready` paths miss the 445 ps budget at SS (worst
   -47.6 ps, at an output-queue gate enable).
 
@@ -225,15 +226,15 @@ Open:
 |---|---|---|---|
 | Clock | 900 MHz (1111 ps) at SS with 5% OCV | met: least setup slack +10.1 ps at SS in both modes after the ECO's second round and the routing check (sign-off's whole run); +2.2 ps after the first round (run 21's whole run); -8.8 ps at one endpoint after run 19's ECO; -11.3 ps on run 18's routed block before it; +4.2 ps with global routes after their repair (-42.5 ps before it); +19.6 ps in run 16 with double-width clock trunks; -899.6 ps on run 10's routed block (2,495 endpoints) | run 22; run 21; run 19; run 18; run 17; run 16; run 10 |
 | Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | 163,384 standard cells besides taps and fill after the ECO's second round (run 22); 163,209 after its first (run 21); 163,025 after run 19's ECO (23,636 repair buffers); 162,382 in run 18's final database; 162,321 standard cells besides taps and fill after global routing and its repair, 6,206 of them hold buffers; 162,569 in run 10's final database (5,903 hold buffers) | run 22; run 21; run 19; run 18; run 16; run 10 |
-| Synthesized cells | size bar 225,000 | 149,177 (current RTL); 149,405 (frozen RTL) | run 13; run 09 |
+| Synthesized cells | size bar 225,000 | 153,059 (current RTL, 34,522 um2); 149,177 (RTL of runs 13 to 26); 149,405 (frozen RTL) | run 27; run 13; run 09 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
 | Utilization of the L | 46% | 47.1% in the final database after the ECO's second round (run 22) and its first (run 21) (floorplan check); 47.0% after run 19's; 46.9% in run 10's | run 22; run 21; run 19; run 10 |
-| Slot file area, update-loop slack at SS | reported | 564 um2 (1,548 flops), +105.8 ps (flow's estimate on the final database, placement wires) | run 10 |
+| Accumulator area, update-loop slack at SS | reported | not yet measured on an extracted layout of the current RTL (`make accumulator`, on the whole sign-off run's netlist and slow-corner extraction); run 10's figure, 564 um2 and +105.8 ps, covered only the slot flops and the path from the lane results back to themselves | run 10 |
 | Global route overflow | none | 0 (2,295,053 um of wire before repair, in run 17 and again in run 25 from the repository on a new machine; 2,289,097 um with double-width trunks) | run 17 and run 25; run 15 and run 16 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
-| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run and in `make liveness`; 10 in two random runs at SLOTS 24 (`make liveness-misses`); up to 11 in 36 of 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high (`make verdict-misses`) | CI trial 6403571; `make liveness-misses` and `make verdict-misses` on the current RTL |
+| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run, in `make liveness`, `make liveness-misses`, `make verdict-misses` and 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high; up to 13 after a count error in 2 of 200 side-by-side runs of the `resets` profile (`make count-error-misses`) | runs of 5c73582 (verification notes, Liveness) |
 | Hold at SS and FF | no violation | met in both modes at SS, TT and FF after the ECO's second round, least +5.9 ps at SS and +2.7 ps at FF (sign-off's whole run, run 22); +7.2 ps and +4.4 ps after its first (run 21); +0.9 ps at SS and +7.3 ps at FF after run 19's ECO; before it -11.1 ps at SS and -4.1 ps at FF from `scan_in[0]`, -24.6 ps in shift mode from `core_rst_n` (run 18); -277.7 ps at FF on run 10's routed block | run 22; run 21; run 19; run 18; run 10 |
 | SLVT share | at most 32% of cells | 11.9% (19,394 of 163,384 cells) after the ECO's second round; 11.9% (19,383 of 163,209) after its first; 11.9% (19,335 of 163,025) after run 19's; 12.4% (20,109 of 162,569) in run 10 | run 22; run 21; run 19; run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (run 22's and run 21's whole runs; run 10's too; the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS in run 10) | run 22; run 21; run 10 |
@@ -250,7 +251,7 @@ Open:
 | `model/` | Python reference model, its own checks, and the generator of the test cases |
 | `tests/cases/` | Test cases generated by the model |
 | `tests/unit/` | Unit check of the FP32 cone and frustum units against the model |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional and scan-shift modes, and the flow's repair variant of the functional one |
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks and the floorplan generator |
 | `scripts/` | The project's own checks: floorplan and scan chains, scan shift simulation, four-state reset simulation, SLVT share |
 | `signoff/` | Sign-off configuration, the specification's limits and the list of open items |
@@ -274,13 +275,15 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 | `make mutants` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make rates` | Workload, short, late_headers and traffic at SLOTS 12, 16 and 24 against their bounds |
 | `make liveness` | Long random runs with a stall watchdog at SLOTS 12 and 24 |
-| `make liveness-misses` | The two random runs at SLOTS 24 that exceed the verdict bound (fails, a listed miss) |
+| `make liveness-misses` | The two random runs at SLOTS 24 that exceeded the verdict bound before the third write-queue word |
 | `make directed` | Two testbench runs at SLOTS 12 with probes inside the block, each failing when its case is not reached: the reissue unit held behind a queued pair word (review row 13) and a lane waiting for a slot beside a completing last point (row 15) |
-| `make verdict-misses` | Four runs at SLOTS 12 with `srv_ready` high that exceed the verdict bound (fails, a listed miss) |
+| `make verdict-misses` | Four runs at SLOTS 12 with `srv_ready` high that exceeded the verdict bound before the third write-queue word |
+| `make count-error-misses` | Two side-by-side runs of the reset profile whose verdict exceeds the bound after a count error (fails, a listed miss) |
 | `make proofs` | Proofs that the six surviving mutants change no output, each also run on a copy that must fail |
 | `make flow-place` | Synthesis, floorplan, placement and timing repair at ideal clocks |
 | `make flow-final` | The flow on to the clock tree, routing, fill and GDS |
-| `make signoff` | `make flow-final`, then the whole `signoff run` and the project's own checks (reset simulation, SLVT share, scan shift, floorplan and chains); it fails unless the run ends `SIGNOFF PASS` and every project check passes |
+| `make signoff` | `make flow-final`, then the whole `signoff run` and the project's own checks (reset simulation, SLVT share, scan shift, floorplan and chains, and the accumulator's area and update-loop slack); it fails unless the run ends `SIGNOFF PASS` and every project check passes |
+| `make accumulator` | Accumulator area and update-loop slack at SS on the netlist and slow-corner extraction of the whole sign-off run |
 | `make handoff` | The hand-off views from the final database: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
 | `make handoff-check` | The views against the database, and every port's budget timed from the views alone |
 | `make flow-clock-report` | Clock arrival and slew by group (port registers, SRAMs, gated and ungated flops), one session a corner |
