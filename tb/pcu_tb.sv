@@ -1692,6 +1692,8 @@ module pcu_tb;
     logic [31:0] value = $urandom | 32'h1;
     logic [31:0] previous = shadow_known[0];
     logic [31:0] cleared = kind == RESET_CFG ? previous : 32'h0;
+    bit value_allowed = write && kind != RESET_BOTH;
+    string reset_name = kind == RESET_CORE ? "core reset" : kind == RESET_CFG ? "cfg reset" : "both resets";
     logic [31:0] transfer_data;
     bit transfer_aborted;
     logic [31:0] data;
@@ -1747,9 +1749,11 @@ module pcu_tb;
     if (!write && !transfer_aborted && transfer_data != BLOCK_ID)
       fail($sformatf("ID read cut by a reset returned %08h", transfer_data));
     if (aborted) fail("first register access after reset was cut");
-    if (data != cleared && !(write && data == value))
-      fail($sformatf("EYE_X reads %08h after reset, expected %08h%s", data, cleared,
-                     write ? $sformatf(" or %08h", value) : ""));
+    // A write cut by the core reset alone completes after it, and one cut by the cfg reset alone
+    // may already stand in the core. A write cut by both resets must not be performed.
+    if (data != cleared && !(value_allowed && data == value))
+      fail($sformatf("EYE_X reads %08h after %s, expected %08h%s", data, reset_name, cleared,
+                     value_allowed ? $sformatf(" or %08h", value) : ""));
     shadow_known[0] = data;
 
     // SHORT CHECKED SEGMENT
