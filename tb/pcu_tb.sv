@@ -309,6 +309,7 @@ module pcu_tb;
   // LANE AND PORT DRIVERS
   int lane_pattern;
   int idle_percent;
+  int skew_shift = -1;                    // free lanes: lane k idles 4((k + shift) mod 4) beats after point 0
   longint lane_open_cycle [4];
   int lane_patch [4];
   int lane_point [4];
@@ -564,6 +565,7 @@ module pcu_tb;
         if (lane_point[k] == patch_last[n]) lane_patch[k] = -1;
         else lane_point[k]++;
         if (lane_pattern == LANES_SKEWED && lane_point[k] == 1) lane_pause[k] = 4 * k;
+        if (lane_pattern == LANES_FREE && skew_shift >= 0 && lane_point[k] == 1) lane_pause[k] = 4 * ((k + skew_shift) % 4);
         if (lane_patch[k] >= 0 && lane_point[k] == patch_pause_at[n]) lane_pause[k] = patch_pause_for[n];
       end
     end
@@ -1413,6 +1415,23 @@ module pcu_tb;
     setup_registers();
   endtask
 
+  // FULL WRITE QUEUES
+  // Idles of 4k beats, in turn, after point 0 cancel the bank rotation of lane k, so free lanes
+  // with 16-point survivors write one bank in the same beats for most of each patch. Survivor
+  // reads of that bank then fill their write queues while they still have points to hand on.
+  task automatic full_write_queues(input int shift, input int stagger, input int number);
+    int picks [$];
+    for (int i = 0; i < case_count; i++)
+      if (case_points(i) == 16 && expect_survive(i, eye_now, control_now)) picks.push_back(i);
+    if (picks.size() == 0) fail("the case set has no surviving 16-point patch");
+    set_serve(SERVE_HIGH);
+    set_lanes(LANES_FREE, stagger, 0);
+    skew_shift = shift;
+    for (int i = 0; i < number; i++) send(picks[i % picks.size()], HEADER_AHEAD);
+    set_lanes(LANES_FREE, 0, 0);
+    skew_shift = -1;
+  endtask
+
   // COUNTS AND NUMERICS
   // Lanes in step take four consecutive patches at a time on lanes 0 to 3. Each of the four passes
   // in step is padded to one more than a multiple of four patches, so every case rides every lane.
@@ -1435,6 +1454,10 @@ module pcu_tb;
     set_lanes(LANES_FREE, 8, 0);
     send_cases(case_count, HEADER_WITH_LAST);
     finish_run("counts with eye B");
+
+    full_write_queues(1, 4, 256);
+    full_write_queues(3, 0, 256);
+    finish_run("counts, full write queues");
 
     // NEAR-BOUNDARY ARITHMETIC
     switch_case_set("boundary");
