@@ -80,8 +80,10 @@ port, so that lanes wait for slots beside last points. Then
 eleven 3-point patches with headers after their points
 counts                                                         Every count 3 to 16 and the numeric corner cases, four lane     Bounds, d, flags and zero pairs, with eye A    6, 9, 10, 14
 and header mixes. Four passes in step put every case on        and then eye B. Every verdict of the
-every lane. Then the ``boundary`` case set, once with each     near-boundary pairs
-eye
+every lane. Two segments of 256 surviving 16-point patches     near-boundary pairs. A pair word lost from
+on free lanes, where lane k waits 4((k + shift) mod 4) beats    a full lane write queue
+after point 0, fill the lane write queues. Then the
+``boundary`` case set, once with each eye
 backpressure                                                   Random idles, mixed headers, random ``srv_ready`` at 50%, 85%   Order and content under backpressure, PATCHES  8, 13
 and 30% with bursts. Then short patches in step behind a       read in traffic
 400-cycle stop that fills the 64 entries, and a clean segment
@@ -93,9 +95,11 @@ twice. Points first after one, header first after the other.   first beats after
 ``test_mode`` high in the first half of the power-on reset
 cfg_reset                                                      Four cfg resets of 8 cycles inside a register access (request,  Cut write leaves the old or new value,         12
 acknowledge and release phases) during checked traffic         core registers and traffic undisturbed
-both_resets                                                    Core, cfg and both resets at 8 cycles of each clock, started    Cut write leaves an allowed value, cut read    12
-in every cycle of a register write and of a register read,     returns ID, a short checked segment after
-from random traffic with random ``srv_ready``                  every reset
+both_resets                                                    Core, cfg and both resets at 8 cycles of each clock, started    Cut write leaves an allowed value (the reset   12
+in every cycle of a register write and of a register read,     value after both resets), cut read returns
+from random traffic with random ``srv_ready``. Then both       ID, a short checked segment after every
+resets at 8 cycles with the core released first, while a       reset, every register at its reset value
+write to EYE_X or CONTROL waits in the bridge                  after the last segment
 count_error                                                    The marked patches with the last marker one point early or one  STATUS bit 0, count error flag on every later  11
 point late, then core reset and a clean segment                survivor, STATUS clear after reset
 registers                                                      Register map, unmapped addresses, read-only writes, commit,     Reset values, write masks, aliases, enables,   7
@@ -268,7 +272,13 @@ Reset cases
   the reset against the reset eye, and its verdict is made with the cone test disabled so that
   it does not depend on that eye.
 - A write cut by a cfg reset may hold the old or the new value afterwards. A write cut by a
-  core reset may hold zero or the new value.
+  core reset may hold zero or the new value. A write cut by both resets must hold zero.
+- The last segment of ``both_resets`` holds a write in the bridge while the core is in reset,
+  pulls ``cfg_rst_n`` low and releases the core after 8 cycles, before the cfg side has dropped
+  its request. On the bridge before 13d49bd the write was performed after the core reset (EYE_X
+  read 36bff3e9 where 0 was expected, and CONTROL 1 where 7 was). A request that powers up high
+  cannot be set up through the ports from the simulator's zero start, so that case rests on the
+  same hold-off and is not simulated.
 - After power-on the first register access is raised 8 ``cfg_clk`` cycles after ``cfg_rst_n``
   rises. Accesses in the first cycle after a reset are tested in ``cfg_reset`` and
   ``both_resets``.
