@@ -345,6 +345,7 @@ module pcu_tb;
   localparam int READY_SETTLE = 8;
   localparam int SURVIVOR_SETTLE = 8;
   localparam int LANE_SETTLE = 16;
+  localparam int LAST_SETTLE = 2;
   localparam int RETIRE_AFTER = 12;
   localparam int ENTRY_LIMIT = 48;
   int retired_bound;                   // patches before it have surely freed their entries
@@ -354,6 +355,7 @@ module pcu_tb;
   int survivors_waiting;
   longint survivor_gone_cycle;
   longint lane_gap_cycle;
+  longint last_point_cycle;            // cycle started by the edge that took the latest last point
   int header_ready_checks;
   int point_ready_checks;
 
@@ -427,6 +429,7 @@ module pcu_tb;
     retired_bound = 0;
     survivor_gone_cycle = core_cycle - SURVIVOR_SETTLE;
     lane_gap_cycle = core_cycle - LANE_SETTLE;
+    last_point_cycle = core_cycle - LAST_SETTLE;
     core_epoch++;
   endtask
 
@@ -506,6 +509,7 @@ module pcu_tb;
   task automatic points_taken();
     for (int k = 0; k < 4; k++) begin
       if (beat_patch[k] >= 0) begin
+        if (pt_lane_last[k]) last_point_cycle = core_cycle;
         patch_accepted[beat_patch[k]]++;
         touch(beat_patch[k]);
         check_complete(beat_patch[k]);
@@ -785,7 +789,7 @@ module pcu_tb;
     while (retired_bound < stream_length && patch_complete[retired_bound] && !patch_waiting[retired_bound]
            && core_cycle - patch_complete_cycle[retired_bound] >= RETIRE_AFTER) retired_bound++;
     if (verdict_rule != RULE_PLAIN || core_cycle - core_release_cycle < READY_SETTLE) return;
-    if (core_cycle - lane_gap_cycle >= LANE_SETTLE && !points_complete_soon()
+    if (core_cycle - lane_gap_cycle >= LANE_SETTLE && core_cycle - last_point_cycle >= LAST_SETTLE && !points_complete_soon()
         && (next_header >= next_start + 6 || opened_count - closed_count < OPEN_LIMIT)
         && next_start < retired_bound + ENTRY_LIMIT) begin
       point_ready_checks++;
