@@ -52,7 +52,10 @@ Checks
   have left the block and lane idles from what it has sent and seen, and fails on the first
   cycle in which a ready is low that the rule requires high. Each run prints how many cycles of
   each port the rule covered. It is not applied where the testbench cannot know each verdict
-  in advance, in ``eye_move`` and in the marked part of ``count_error``.
+  in advance, in ``eye_move`` and in the marked part of ``count_error``. A last point accepted
+  on the edge that starts cycle x exempts the point port in cycles x and x+1. The lane-idle
+  condition exempts 15 cycles after a lane is left out of a beat, one fewer than the rule
+  allows, so the check is that much stricter there.
 - A run fails when no beat moves for 3,000 cycles with work pending, when a drain takes more
   than 20,000 cycles, and when simulated time passes 60 us (300 us for ``both_resets``).
 
@@ -255,7 +258,15 @@ the interface gives no exception to the bound for them.
 
 With the hold, ``pt_ready`` can be low in the two cycles after a lane's last point is accepted
 while that lane's queue still has two or more words, which the readiness rule of
-doc/interface.rst allows.
+doc/interface.rst allows. Before the rule said so, the testbench's check failed on such
+cycles. A probe segment in ``counts`` with 384 surviving 16-point patches on free lanes (lane k
+waiting 4k beats after point 0) failed it at core cycle 5557 with 14 patches open. Survivor
+reads had held lane 3's pair writes, so its queue sat at two words with its last point in
+the skid, and the hold kept the port for two cycles while the throttle's count was idle. With
+the last-point condition, that setting and 175 others of the probe pass, and 17 of the 18 that
+failed before fail again when the condition is removed. On RTL copies that drop ``pt_ready``
+one cycle after the accepting edge's cycle the check passes, and one cycle later it fails in
+``counts``, ``traffic`` and ``workload``.
 
 The watchdog was also seen to fail on mutated copies of ``pcu_throttle`` given with
 ``--replace``, in random run seed 1 at ``SLOTS`` 12. A budget of zero, ``header_in_flight``
