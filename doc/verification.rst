@@ -297,6 +297,21 @@ Reset cases
 Mutants and coverage
 --------------------
 
+The sign-off command draws its mutants from the RTL, so the draw changed with the third
+write-queue word and the bridge mend. On the RTL of 13d49bd, with the testbench of a088b84,
+``make mutants`` at 5 cores (2,447 s) gives 25 of 30 in all modules (bar 26) and 17 of 20 in
+control logic (bar 14), with lines at 99.6% and branches at 98.4%. The survivors in all modules
+are 14, 16, 17 and 25, the same changes as in the table below, whose proofs still pass on this
+RTL (``make proofs``), and 30, lane 1's write-queue room (``front.lane_room[1]``) stuck at 1,
+which is open. An RTL copy with that change fails the ``counts`` run on the point store's
+``lane_room`` assertion once the run's two segments fill the lane queues, and with assertions
+off no beat moves for 3,000 cycles. The command's own mutant passes the whole bench, and before
+the readiness check took the last-point exemption it failed only that check, in an exempt
+cycle (the CI trial of e3bb0a3 read 26 of 30 for that reason). The control survivors are 91 (a
+lane's credit count held), 97 (lane 0's fold bypass stuck at 1) and 103 (an inverted entry
+compare in the reissue unit's drain check), and none has a better test yet. Mutants 20 and 30
+of the proofs below are those of the earlier draw, which numbered other changes.
+
 The figures below come from one run of ``signoff run signoff/cascavel_pcu.toml -j 3 --only
 lock,design,bench,mutants,coverage`` (the command of ``make mutants`` on three cores) on commit
 884cfc0, the frozen RTL with the testbench that checks the readiness rule. The run took 26 min

@@ -56,7 +56,7 @@ stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to glo
 run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run
 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09, and the
 CI trials at c914c5e, 6403571, e169814, 63ed36e, ec879da, 34fe05a, c885c13, 51ce8b7,
-7a2d45a and 76819b1. Every
+7a2d45a, 76819b1 and e3bb0a3. Every
 open item is listed in `signoff/pending`, and `doc/release.rst` gives the state of release 1.0,
 which has not been cut.
 
@@ -128,9 +128,10 @@ Closed:
   passed, 0 failed) beside the end of run 21's whole sign-off run, the trial of c885c13
   16 min 38 s (11 passed, 0 failed) with nothing else running, the trial of 51ce8b7 18 min
   23 s (11 passed, 0 failed) beside run 22's second clean-up pass, the trial of 7a2d45a
-  15 min 47 s (11 passed, 0 failed) with nothing else running, and the trial of 76819b1 on the
+  15 min 47 s (11 passed, 0 failed) with nothing else running, the trial of 76819b1 on the
   new machine 24 min 35 s (11 passed, 0 failed) with nothing else running, since its cores are
-  slower (run 25). The trial of 63ed36e took 16 min 37 s
+  slower (run 25), and the trial of e3bb0a3 37 min 8 s (11 passed, 0 failed) beside run 27's
+  global routing and a testbench run at 3 cores. The trial of 63ed36e took 16 min 37 s
   (11 passed, 0 failed) beside the flow's final report. The trial of a84dabc took 17 min
   42 s beside a global-routing run. Run one after another, the steps took 26 minutes (trial of
   513b78e).
@@ -191,16 +192,18 @@ Open:
   verdict beside patches that the throttle admitted while the numbering could no longer be
   trusted, and the interface gives the bound no exception for them (verification notes,
   Liveness).
-- Mutants: 24 of 30 against 26 needed, in the sign-off command's figure. Its proof, which
-  replaces a mutant that changes no output, stops undecided after about a minute on this
-  design, so the item stands in `signoff/pending` with a reason that starts with 'tool:'. The
-  project's own proofs stand in (`make proofs`): all six survivors are proved to change no
-  output under the interface's reset and clock rules, and each proof fails on a copy whose
-  change reaches an output. The proof of survivor 30 has four parts and rests on a few steps
-  read from the RTL, which the verification notes list. Tried again in the whole sign-off run
-  on run 21 (at 9d696e3): the same six survive and the figure stays 24 of 30; the check now
-  proves one other mutant (27) equivalent. Tried again at cfb0b3e (`make mutants`, 1,244 s at 5
-  cores): the same result.
+- Mutants: 25 of 30 against 26 needed, in the sign-off command's figure on the current RTL
+  (`make mutants` at a088b84, 2,447 s at 5 cores). Its proof, which replaces a mutant that
+  changes no output, stops undecided after about a minute on this design, so the item stands in
+  `signoff/pending` with a reason that starts with 'tool:'. Four survivors (14, 16, 17 and 25)
+  are proved by the project's own proofs (`make proofs`) to change no output under the
+  interface's reset and clock rules, and each proof fails on a copy whose change reaches an
+  output. Survivor 30, lane 1's write-queue room stuck at 1, has neither a test nor a proof: an
+  RTL copy with the change fails the `counts` run, but the command's own mutant passes the
+  bench. The CI trial of e3bb0a3 read 26 of 30, because the readiness check caught survivor 30
+  in a cycle that the amended rule now exempts. The control draw passes (17 of 20), and its
+  three survivors have no better tests yet. On the RTL of runs 13 to 26 the figure was 24 of 30
+  with six survivors, all proved.
 - ECO stops not yet seen: FLW-9098, FLW-9100, FLW-9103, FLW-9106, FLW-9111, FLW-9115 and
   FLW-9116 have not stopped or acted in a run; FLW-9092 and FLW-9093 stopped run 22's trials,
   FLW-9109 its first clean-up stage and FLW-9113 its routing check's loop at two passes, and the
@@ -239,8 +242,8 @@ Open:
 | SLVT share | at most 32% of cells | 11.9% (19,394 of 163,384 cells) after the ECO's second round; 11.9% (19,383 of 163,209) after its first; 11.9% (19,335 of 163,025) after run 19's; 12.4% (20,109 of 162,569) in run 10 | run 22; run 21; run 19; run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (run 22's and run 21's whole runs; run 10's too; the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS in run 10) | run 22; run 21; run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
-| Mutants caught | 26 of 30 | 24 of 30 in the sign-off figure, whose proof settles no survivor in its time; the six survivors proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 884cfc0 and cfb0b3e; run 21's whole sign-off run at 9d696e3; run 22's at d2a8b5a |
-| Coverage, lines and branches | 90% | 99.9%, 98.8% | `make mutants` at 884cfc0; CI trial c914c5e |
+| Mutants caught | 26 of 30 | 25 of 30 in the sign-off figure on the current RTL, whose proof settles no survivor in its time; four survivors proved to change no output under the interface's rules (`make proofs`), survivor 30 open; 24 of 30 on the RTL of runs 13 to 26, all six survivors proved | `make mutants` at a088b84; `make mutants` at 884cfc0 and cfb0b3e, run 22's whole sign-off run at d2a8b5a |
+| Coverage, lines and branches | 90% | 99.6%, 98.4% on the current RTL; 99.9%, 98.8% before | `make mutants` at a088b84; `make mutants` at 884cfc0 |
 
 ## Layout of the repository
 
