@@ -272,4 +272,5 @@ GDS passes sign-off's routing check, DRC and layout comparison in its whole run 
 database (run 22 record), so it is the GDS view to integrate; the block is not signed off (slew,
 clock slew and mutants are open, see the release notes). On run 21's and run 19's views the two checks gave the same verdicts. That database and its views were lost with
 the machine that held the build folder, after run 24; the figures in these notes are run 22's as
-recorded, and the views must be built again from the next final database.
+recorded, and the views must be built again from a final database of the current RTL, which
+changed after run 22 (the register bridge and the lane write queues).

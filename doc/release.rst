@@ -22,10 +22,12 @@ routing check of b2cde21 and three clean-up passes (51ce8b7 and 138a33b), which 
 markers between held nets and nets routed again to none.
 
 That database and its views were lost with the machine that held the build folder, after run
-24. Run 25 rebuilt the block from the repository at cfb0b3e up to global routing, where every
-figure repeats run 17's, but it has not been routed again, so the figures and views below are
-run 22's as they were recorded, and ``make handoff`` cannot rebuild them until a new final
-database exists.
+24. Runs 25 and 26 rebuilt and routed the same RTL, and their build folder was lost with the
+next machine. The RTL has changed since (the third write-queue word at 5c73582 and the register
+bridge's hold-off at 13d49bd), so run 22's database is no longer the current design, and run 27
+builds the current RTL from synthesis. The figures and views below are run 22's as they were
+recorded, and ``make handoff`` cannot rebuild them until a final database of the current RTL
+exists.
 
 The whole sign-off run on its final database (``make signoff-run`` at d2a8b5a, in a checkout
 with the locked limits' source folder beside it) ends ``SIGNOFF OPEN`` (25 groups pass; open: mutants, clocks, electrical), in 1 h 35 min at 10
@@ -91,10 +93,10 @@ Every item that keeps the block from ``SIGNOFF PASS`` is a row of ``signoff/pend
 figures and attempts: the slew of 9 pins at SS on two nets after the ECO's second round, the
 clock pin slew at TT (10 of 18,131 pins over 60 ps, worst 77.5 ps, after clock nets routed again
 by the ECO lost their upper layers), the router's peak memory (42.2 GiB in detailed routing,
-39.4 GiB in the ECO's second round, against 40 GB), the verdict latency (up to 11 cycles against
-9 in rare traffic; the RTL fix was not made), and the mutant figure (24 of 30 in the sign-off
-command's count, whose proof settles none of the six survivors; the project's own proofs stand
-in). The boundary check's hold misses at SS are listed in the integration notes. A third ECO
+39.4 GiB in the ECO's second round, against 40 GB), the verdict latency (up to 13 cycles against
+9 after a count error; valid traffic meets the bound since 5c73582), and the mutant figure (25
+of 30 in the sign-off command's count on the current RTL, whose proof settles none of the
+survivors; the project's own proofs stand in for four of them, and survivor 30 is open). The boundary check's hold misses at SS are listed in the integration notes. A third ECO
 round, whose repair stage buffers both slew nets and gives the changed clock nets the guides of
 their first routing (runs 23 and 24), has not been routed to its end, and a whole ``make
 signoff`` from a clean checkout with two ECO rounds and the routing check has not run in one
