@@ -95,7 +95,9 @@ export MAX_ROUTING_LAYER = M7
 # (flow/grt_pre.tcl).
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/grt_pre.tcl
-export PCU_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Run 27 ended global routing with 4 overflow on M4 at 0.25, at the west column's pin edge, where
+# the SRAM read data leaves on M4 beside the channel's third write-queue words.
+export PCU_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.20 M5 0.25 M6 0.25 M7 0.25
 # The router gives the worst tenth of the nets by slack first choice of resources and keeps them
 # off the high-resistance layers. Without it a critical two-pin net of 82 um was routed round
 # the west SRAM column for 370 um on M2 and M3 (run 10, 385 ps of wire delay).

@@ -40,11 +40,14 @@ The RTL has three changes after freeze, each for a fault that a check or a probe
 
 The functional SDC now holds `test_mode` and `scan_en` at 0 in every environment, and the flow
 reads a repair variant that frees `scan_en` (`constraints/func_repair.sdc`, not handed off). Run
-27 rebuilds the block from synthesis at 13d49bd (see its record for how far it got). No routed
-database of the current RTL exists yet, so sign-off, the hand-off views and the accumulator's
-figures on the extracted layout are not run. Detailed routing (about 6 hours on this machine),
-the ECO's two rounds and the whole sign-off run (about 5 to 6 hours together) follow on run 27's
-database.
+27 built the block from synthesis at 13d49bd through the clock tree (setup -45.0 ps after the
+tree's repair, 5,703 hold buffers), and its global routing stopped after 30 extra iterations
+with 4 overflow on M4, at the SRAM pin edges beside the channel, where run 25 had converged
+with the old RTL. The next run gives M4 an adjustment of 0.20 instead of 0.25 and starts again
+at global routing; it has not run. No routed database of the current RTL exists, so sign-off,
+the hand-off views and the accumulator's figures on the extracted layout are not run. Global
+routing and its repair (about 2.5 hours), detailed routing (about 6 hours on this machine), the
+ECO's two rounds and the whole sign-off run (about 5 to 6 hours together) are still ahead.
 
 Figures below name their run: run 27 (synthesis to global routing at 13d49bd), run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
 run 23 (repair stage at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
@@ -234,7 +237,7 @@ Open:
 | Accumulator slots | 12 to 24 | 12 | RTL |
 | Utilization of the L | 46% | 47.1% in the final database after the ECO's second round (run 22) and its first (run 21) (floorplan check); 47.0% after run 19's; 46.9% in run 10's | run 22; run 21; run 19; run 10 |
 | Accumulator area, update-loop slack at SS | reported | not yet measured on an extracted layout of the current RTL (`make accumulator`, on the whole sign-off run's netlist and slow-corner extraction); run 10's figure, 564 um2 and +105.8 ps, covered only the slot flops and the path from the lane results back to themselves | run 10 |
-| Global route overflow | none | 0 (2,295,053 um of wire before repair, in run 17 and again in run 25 from the repository on a new machine; 2,289,097 um with double-width trunks) | run 17 and run 25; run 15 and run 16 |
+| Global route overflow | none | 4 on M4 after 30 extra iterations on the current RTL (2,238,270 um, run 27, stopped); 0 on the RTL of runs 13 to 26 (2,295,053 um of wire before repair, in run 17 and again in run 25 from the repository on a new machine; 2,289,097 um with double-width trunks) | run 27; run 17 and run 25; run 15 and run 16 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run, in `make liveness`, `make liveness-misses`, `make verdict-misses` and 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high; up to 13 after a count error in 2 of 200 side-by-side runs of the `resets` profile (`make count-error-misses`) | runs of 5c73582 (verification notes, Liveness) |
