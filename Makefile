@@ -5,7 +5,7 @@ PLACED := build/flow/results/asap7/cascavel_pcu/base/3_place.odb
 FINAL_DIR := build/flow/results/asap7/cascavel_pcu/base
 FINAL := $(FINAL_DIR)/6_final.odb
 
-.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses count-error-misses directed proofs bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
+.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses count-error-misses directed proofs drt-resume-check bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
 	reset-sim slvt-share scan-shift final-floorplan accumulator
 
 all: flow-ci
@@ -49,6 +49,11 @@ count-error-misses:
 # point. Each fails when its case is not reached.
 directed:
 	python3 tests/directed/run_directed.py --jobs 2
+
+# Stop and resume of the detailed-routing schedule, on ORFS's gcd example (about 6 minutes at one
+# thread), with the cases that the hook must refuse
+drt-resume-check:
+	python3 tests/drt_resume/check_resume.py
 
 # Equivalence proofs of the surviving mutants, each also run on a copy that must fail
 proofs:

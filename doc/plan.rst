@@ -617,6 +617,19 @@ full step with workers of 5 (39.4 GiB). The router's own loop would also widen i
 congestion, which the hook does not do. Each round's time, violations and peak memory are
 logged (FLW-9081).
 
+On the current RTL the whole schedule takes longer than a working session of this machine
+(run 29), and the router writes its wires only when its process ends. So the stage can stop
+between two rounds and go on in a later process: ``PCU_DRT_STOP_BY`` stops it before a round
+that would not end by that time, ``5_2_route.state`` names the next round, and the next
+``make`` goes on from ``5_2_route.odb`` (``flow/drt_resume.tcl``). A new process has the wires
+of the rounds before it but none of their violation markers, and a round that rips up only at
+markers would then see a clean block. The hook therefore first runs one pass in the router's
+incremental mode, which keeps every net that has wires and checks every worker, and so gives
+the markers back; it stops the flow if that pass finds none where the state file names some
+(FLW-9085). A schedule that stopped and went on is not the same as one run in one process,
+since the router's costs from earlier markers are lost, so the run record says where it
+stopped.
+
 The ECO on the routed database (``PCU_ECO=1``) has three stages, each with its saved result.
 ``flow/eco_extract.tcl`` extracts the routed block in a session that writes only the SPEF,
 because the extractor reorders the wires that it reads and a database saved after it no longer

@@ -142,6 +142,9 @@ export DETAILED_ROUTE_ARGS = -single_step_dr -verbose 1
 export PCU_DRT_GCELL_STEP ?=
 export PCU_DRT_WORKER_SIZE ?= 5
 export PCU_DRT_END_ROUND ?= 64
+# Workers of the pass that finds the violation markers again when the schedule goes on in a new
+# process (flow/drt_rounds.tcl)
+export PCU_DRT_RECOVERY_SIZE ?= 3
 # The router's memory follows its batch of workers, not its threads: on run 16's global routes
 # the first tenth of the first round held 27.3 GB at 14 threads, as run 14b did at 8.
 export PCU_DRT_THREADS ?= 14

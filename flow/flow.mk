@@ -58,7 +58,7 @@ $(eval $(call inputs,place,flow/supplies.tcl))
 $(eval $(call inputs,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/port_tree.tcl flow/port_registers.tcl flow/gate_split.tcl flow/scan_stitch.tcl flow/scan_reorder.tcl \
 	flow/supplies.tcl constraints/func.sdc constraints/func_repair.sdc))
 $(eval $(call inputs,route,flow/supplies.tcl flow/grt_pre.tcl flow/grt_post.tcl))
-$(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl))
+$(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl flow/drt_resume.tcl))
 $(eval $(call inputs,eco_extract,flow/eco_extract.tcl))
 $(eval $(call inputs,eco,flow/eco.tcl flow/eco_hold.tcl))
 $(eval $(call inputs,clock_guides,flow/clock_guides.tcl flow/eco_hold.tcl))
@@ -131,10 +131,43 @@ flow-grt: $(PCU_RESULTS)/5_1_grt.odb
 # glibc's allocator the first round of run 05 grew past 40 GB and was killed; with jemalloc,
 # which hands freed pages back, the largest batch peaked at 30 GB.
 PCU_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
-$(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,droute) \
+# The stage's rounds can stop between two rounds (flow/drt_rounds.tcl): PCU_DRT_STOP_BY, any
+# time that 'date -d' reads, such as 11:30 or '+5 hours', stops them before a round that would
+# not end by then. 5_2_route.state names the next round and whether the schedule is complete;
+# while it is not, each make goes on from 5_2_route.odb (flow/drt_resume.tcl) and stops with
+# FLW-9088 if the rounds stop again. A make with the deadline that the rounds last stopped at
+# does not go on, since its first round would stop there again. A schedule that stopped and went on does not repeat one
+# that ran in one process, since the router's own costs of earlier markers are not kept.
+PCU_DRT_STOP_BY ?=
+pcu_drt_deadline := $(if $(PCU_DRT_STOP_BY),$(shell date -d '$(PCU_DRT_STOP_BY)' +%s))
+ifneq ($(PCU_DRT_STOP_BY),)
+ifeq ($(pcu_drt_deadline),)
+$(error PCU_DRT_STOP_BY '$(PCU_DRT_STOP_BY)' is no time that date -d reads)
+endif
+endif
+pcu_drt_env = PCU_DRT_DEADLINE=$(pcu_drt_deadline) LD_PRELOAD=$(PCU_MALLOC)
+$(PCU_RESULTS)/5_2_route.state: $(PCU_RESULTS)/5_1_grt.odb $(call PCU_STAMPS,droute) \
 		$(PCU_BUILD)/stamps/$(PCU_VARIANT)/droute.step
 	@test -n "$(PCU_MALLOC)" || { echo "libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(PCU_MALLOC) $(ORFS) do-5_2_route
+	rm -f $@ $@.new
+	PCU_DRT_STATE=$@.new $(pcu_drt_env) $(ORFS) do-5_2_route
+	mv $@.new $@
+
+$(PCU_RESULTS)/5_3_fillcell.odb: $(PCU_RESULTS)/5_2_route.state
+	@set -e; state=$<; \
+	field() { awk -v key=$$1 '$$1 == key {print $$2}' $$state; }; \
+	test -n "$$(field next_round)" -a -n "$$(field complete)" -a -n "$$(field deadline)" || \
+	  { echo "[ERROR FLW-9088] $$state is not a state file of the rounds"; exit 1; }; \
+	if [ "$$(field complete)" != 1 ] && [ "$$(field deadline)" != "$(or $(pcu_drt_deadline),none)" ]; then \
+	  next=$$(field next_round); \
+	  PCU_DRT_STATE=$$state.new PCU_DRT_PREVIOUS=$$state PCU_DRT_START_ROUND=$$next $(pcu_drt_env) \
+	    $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/drt_resume.tcl RUN_LOG_NAME_STEM=5_2_route_from$$next; \
+	  mv $$state.new $$state; \
+	fi; \
+	if [ "$$(field complete)" != 1 ]; then \
+	  echo "[ERROR FLW-9088] detailed routing stopped before round $$(field next_round) ($$state);" \
+	    "make goes on from 5_2_route.odb, with a later PCU_DRT_STOP_BY or none"; exit 1; \
+	fi
 	$(ORFS) do-5_3_fillcell
 
 # ECO on the routed database (flow/eco.tcl): repair with the extracted wires, place the new and

@@ -94,9 +94,16 @@ Run 25's SDC, one ``-add_delay`` cut     ``[ERROR FLW-9121] minimum input delay 
 Made-up SDC with no minimum delay        ``[ERROR FLW-9121] no minimum input delay in no_min.sdc`` (ECO)
 Clock guide file missing                 ``[ERROR FLW-9119] no guides of the first routing's clock nets, nothere.txt`` (ECO)
 Clock guide with five numbers            ``[ERROR FLW-9119] clock guide of clk_a not read: M5 M5 0 0 10`` (ECO)
+Routing rounds, recovery in marker mode  ``[ERROR FLW-9085] the recovery pass found no violation marker, where 120 were written`` (gcd)
+Routing rounds, no state file            ``[ERROR FLW-9084] PCU_DRT_START_ROUND is 1 but no state file names the rounds before it`` (gcd)
+Routing rounds, state of round 1 for 2   ``[ERROR FLW-9084] PCU_DRT_START_ROUND is 2 but ... goes on at round 1`` (gcd)
+Made-up state file, one line             ``[ERROR FLW-9088] ... 5_2_route.state is not a state file of the rounds``
 =======================================  ============================================================================================
 
-Run 01 also failed the flow checks on real faults of the flow (see its record).
+Run 01 also failed the flow checks on real faults of the flow (see its record). The rows marked
+gcd are cases of ``make drt-resume-check``, which routes ORFS's gcd example with the project's
+detailed-routing hooks; the made-up state file was given to the stage's make rule in a
+scratch build folder.
 
 The project's own checks in ``scripts/`` were each seen to fail on a damaged input in the build
 folder: ``scan_shift`` on a netlist with one SI of chain 3 tied low and on a chain list one flop

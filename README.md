@@ -283,8 +283,9 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 | `make verdict-misses` | Four runs at SLOTS 12 with `srv_ready` high that exceeded the verdict bound before the third write-queue word |
 | `make count-error-misses` | Two side-by-side runs of the reset profile whose verdict exceeds the bound after a count error (fails, a listed miss) |
 | `make proofs` | Proofs that surviving mutants change no output (the six of the frozen RTL's draw, and control mutant 97 of the current one), each also run on a copy that must fail |
+| `make drt-resume-check` | Detailed routing of ORFS's gcd example with the project's hooks, stopped after its first round and resumed from its database, against one process, with the cases that the hooks must refuse |
 | `make flow-place` | Synthesis, floorplan, placement and timing repair at ideal clocks |
-| `make flow-final` | The flow on to the clock tree, routing, fill and GDS |
+| `make flow-final` | The flow on to the clock tree, routing, fill and GDS; with `PCU_DRT_STOP_BY=TIME` (any time that `date -d` reads) detailed routing stops before a round that would not end by then, and the next `make` goes on from its database |
 | `make signoff` | `make flow-final`, then the whole `signoff run` and the project's own checks (reset simulation, SLVT share, scan shift, floorplan and chains, and the accumulator's area and update-loop slack); it fails unless the run ends `SIGNOFF PASS` and every project check passes |
 | `make accumulator` | Accumulator area and update-loop slack at SS on the netlist and slow-corner extraction of the whole sign-off run |
 | `make handoff` | The hand-off views from the final database: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
