@@ -28,9 +28,13 @@
 #
 # PCU_DRT_START_ROUND above 0 goes on from the rounds before it. The router has then read their
 # wires from the database but none of their violation markers, and a round that rips up only
-# at markers would find none and report a clean block. So a first pass in the router's
-# incremental mode (rip-up mode 3: a net that has wires keeps them, and only nets without wires
-# are routed) runs over every worker and gives the markers back. In make drt-resume-check, on
+# at markers would find none and report a clean block. Before such a round, a first pass in the
+# router's incremental mode (rip-up mode 3: a net that has wires keeps them, and only nets
+# without wires are routed) runs over every worker and gives the markers back. Rounds 1 and 2
+# rip up every net and go on without it, since the pass costs as much as a round or more: on
+# run 30's first round, at workers of 3, it had not reached a tenth of its workers after 44
+# minutes, with a highest sample of 40.0 GiB. A stop is therefore cheap only before rounds 1
+# and 2. In make drt-resume-check, on
 # ORFS's gcd example, it found 88 markers where round 0 had left 120 by the router's count, and
 # the schedule went on to no violation at round 3, as it does in one process; in trials on the
 # same example it left every wire as it was, and found as many markers at workers of 7, 3 and 2
@@ -134,14 +138,23 @@ if {$start_round > 0} {
     utl::error FLW 9084 "PCU_DRT_START_ROUND is $start_round but $previous goes on at round $before(next_round)"
   }
   set minutes $before(minutes)
-  set recovery [pcu_env PCU_DRT_RECOVERY_SIZE 3]
-  set start [clock seconds]
-  drt::step_dr $recovery 0 1 $s 0 $s 0.950 3 0
-  set violations [detailed_route_num_drvs]
-  utl::info FLW 9086 [format "markers of rounds 0 to %d recovered (size %d, rip-up 3): %.1f min, %d violations (%d when written), peak %s GiB" \
-    [expr {$start_round - 1}] $recovery [expr {([clock seconds] - $start) / 60.0}] $violations $before(violations) [pcu_peak_gib]]
-  if {$violations == 0 && $before(violations) > 0} {
-    utl::error FLW 9085 "the recovery pass found no violation marker, where $before(violations) were written after round [expr {$start_round - 1}]"
+  if {[lindex $schedule $start_round 7] == 1} {
+    # The next round rips up every net and needs no markers. The router's first iteration sets
+    # up nets without wires and cannot start such a round (on gcd it stopped the router), so a
+    # markers-only step, which finds no marker and returns at once, moves it past that.
+    drt::step_dr $size_limit 0 1 $s 0 $s 0.950 0 0
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 9086 "round $start_round rips up every net, so no marker is recovered ($violations after a markers-only step)"
+  } else {
+    set recovery [pcu_env PCU_DRT_RECOVERY_SIZE 3]
+    set start [clock seconds]
+    drt::step_dr $recovery 0 1 $s 0 $s 0.950 3 0
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 9086 [format "markers of rounds 0 to %d recovered (size %d, rip-up 3): %.1f min, %d violations (%d when written), peak %s GiB" \
+      [expr {$start_round - 1}] $recovery [expr {([clock seconds] - $start) / 60.0}] $violations $before(violations) [pcu_peak_gib]]
+    if {$violations == 0 && $before(violations) > 0} {
+      utl::error FLW 9085 "the recovery pass found no violation marker, where $before(violations) were written after round [expr {$start_round - 1}]"
+    }
   }
 }
 

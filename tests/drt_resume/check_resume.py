@@ -93,7 +93,6 @@ def main():
            f"rounds {rounds_of(log)}, state {first}")
     if first is None:
         return 1
-    with_markers = int(first["violations"])
 
     # A new process that reads the wires and ends without a round keeps them
     rc, log, _ = route("reread", WORK / "first.odb", resume=True, no_rounds=True, def_out=True,
@@ -107,13 +106,29 @@ def main():
            f"{len(differ)} of {len(before)} DEF lines differ, each only by a TAPER flag"
            if same_but_taper else f"rc {rc}, {len(differ)} lines differ, {len(before)} against {len(after)} lines")
 
-    # Resumed from round 1: the markers come back, and the schedule ends clean
+    # Resumed at round 1, which rips up every net: no recovery, and the schedule ends clean
     rc, log, resumed = route("resumed", WORK / "first.odb", resume=True,
                              PCU_DRT_START_ROUND=1, PCU_DRT_PREVIOUS=WORK / "first.state")
+    rounds = rounds_of(log)
+    report("resume at round 1", rc == 0 and "no marker is recovered" in log
+           and bool(rounds) and rounds[0][0] == 1, f"rounds {rounds}, state {resumed}")
+    report("resume at round 1 ends clean", resumed is not None and resumed.get("complete") == "1"
+           and resumed.get("violations") == "0", f"state {resumed}")
+
+    # Stopped after round 2 and resumed at round 3, which rips up only at markers: the markers
+    # come back first, and the schedule ends clean
+    rc, log, third = route("third", GRT, PCU_DRT_END_ROUND=2)
+    report("stop after round 2", rc == 0 and third is not None and third.get("next_round") == "3"
+           and third.get("complete") == "0", f"rounds {rounds_of(log)}, state {third}")
+    if third is None:
+        return 1
+    written = int(third["violations"])
+    rc, log, resumed = route("resumed3", WORK / "third.odb", resume=True,
+                             PCU_DRT_START_ROUND=3, PCU_DRT_PREVIOUS=WORK / "third.state")
     recovered = re.search(r"FLW-9086\] .*?: [\d.]+ min, (\d+) violations", log)
-    report("resume from round 1", rc == 0 and recovered is not None and int(recovered.group(1)) > 0
+    report("resume at round 3", rc == 0 and recovered is not None and int(recovered.group(1)) > 0
            and resumed is not None and resumed.get("complete") == "1" and resumed.get("violations") == "0",
-           f"{recovered.group(1) if recovered else 'no'} markers recovered ({with_markers} written), "
+           f"{recovered.group(1) if recovered else 'no'} markers recovered ({written} written), "
            f"rounds {rounds_of(log)}, state {resumed}")
 
     # A deadline that leaves no time for round 1
@@ -138,12 +153,12 @@ def main():
         report("recovery in marker mode", False, "the recovery pass was not found in flow/drt_rounds.tcl")
     else:
         broken.write_text(damaged)
-        rc, log, _ = route("broken", WORK / "first.odb", resume=True, rounds=broken,
-                           PCU_DRT_START_ROUND=1, PCU_DRT_PREVIOUS=WORK / "first.state")
+        rc, log, _ = route("broken", WORK / "third.odb", resume=True, rounds=broken,
+                           PCU_DRT_START_ROUND=3, PCU_DRT_PREVIOUS=WORK / "third.state")
         report("recovery in marker mode (damaged copy)", rc != 0 and "FLW-9085" in log,
                "stops with FLW-9085" if "FLW-9085" in log else f"rc {rc}")
 
-    print(f"{'FAIL' if failures else 'PASS'} drt-resume-check: {len(failures)} of 8 cases failed")
+    print(f"{'FAIL' if failures else 'PASS'} drt-resume-check: {len(failures)} of 11 cases failed")
     return 1 if failures else 0
 
 

@@ -4,11 +4,8 @@
 # PCU_TEST_DEF, if set, also writes the result as DEF.
 read_db $::env(PCU_TEST_IN)
 source $::env(PCU_FLOW)/drt_pre.tcl
-set args [list -single_step_dr -verbose 0]
-if {$::env(PCU_TEST_RESUME)} {
-  lappend args -no_pin_access
-}
-detailed_route {*}$args
+# PCU_TEST_RESUME marks a database with wires; it is routed as flow/drt_resume.tcl routes it.
+detailed_route -single_step_dr -verbose 0
 if {$::env(PCU_TEST_NO_ROUNDS)} {
   drt::step_end
 } else {

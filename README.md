@@ -46,13 +46,23 @@ with 4 overflow on M4, at the SRAM pin edges beside the channel, where run 25 ha
 with the old RTL. Run 28 gave M4 an adjustment of 0.20 instead of 0.25 and routed the same
 database again to no overflow after 23 extra iterations; after its repair, setup reads -36.2 ps
 and hold -4.1 ps with global-route parasitics. Run 29 started detailed routing on it and was
-stopped 88 minutes into the first round, at 60% of its workers, by when run 26 had finished
-its whole first round; at that pace detailed routing alone may take eight hours or more, longer
-than a working session of this machine. No detailed routing of the current RTL exists, so
-sign-off, the hand-off views and the accumulator's figures on the extracted layout are not run.
-Detailed routing, the ECO's two rounds and the whole sign-off run are still ahead.
+stopped 88 minutes into the first round. Run 30 ran that round to its end: 150.6 minutes, 1.95
+times run 26's first round, with 90,085 violations and a peak of 38.9 GiB. Two fifths of its
+markers lie in the channel between the SRAM columns, an eighth of the block's width, where the
+lanes' write queues gained their third words; whether that slows the router is not tested. At
+that pace the whole schedule takes far longer than a working session of this machine, so the
+detailed-routing stage now stops between two rounds at a given time (`PCU_DRT_STOP_BY`), and
+the next `make` goes on from its database after a pass that gives the router back the
+violation markers of the rounds before (`flow/drt_resume.tcl`, `make drt-resume-check`). Run 30 went on
+that way from its first round: the router read the round's wires in a new process and started
+round 1, which was stopped by hand after 41 minutes so that the work could land; round 1 is
+next, from round 0's database.
+No detailed routing of the current RTL has ended, so sign-off, the hand-off views and the
+accumulator's figures on the extracted layout are not run. Detailed routing from its second
+round, the ECO's two rounds and the whole sign-off run are still ahead.
 
-Figures below name their run: run 29 (the first round of detailed routing at 42be5f4, stopped), run 28 (global routing and its repair at 398360a), run 27 (synthesis to global routing at 13d49bd), run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
+Figures below name their run: run 30 (the first round of detailed routing at 404d30e, and the
+stage going on from it at b6940db), run 29 (the first round of detailed routing at 42be5f4, stopped), run 28 (global routing and its repair at 398360a), run 27 (synthesis to global routing at 13d49bd), run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
 run 23 (repair stage at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
 fixes, routing check and clean-up passes at b2cde21 and 51ce8b7, whole sign-off run at d2a8b5a),
 run 21 (the ECO at 4f4cdd5 with the clean-up pass of 5a637a3, sign-off groups at 4f4cdd5 and the
@@ -216,7 +226,12 @@ Open:
   run 17a), about 1 h 15 min for each of the ECO's two rounds (run 21: 10 minutes of repair, 60
   of routing), about 2 hours for the routing check and its passes (run 22, at 8 threads), about
   20 minutes to the final database and GDS, and about 1 h 35 min of sign-off (run 22's whole run
-  at 10 jobs), 13 to 15 hours in all. No such build has run to its end in one go, and
+  at 10 jobs), 13 to 15 hours in all. On the current RTL the first round of detailed routing
+  alone took 150.6 minutes (run 30, against 77.1 in run 26), so its whole schedule may take
+  10 hours or more; the stage stops between rounds with `PCU_DRT_STOP_BY` and goes on in a later
+  `make`. A stop is cheap only before rounds 1 and 2, which rip up every net; before a later
+round the router must first find the markers again, which on run 30's block had not covered a
+tenth of its workers after 44 minutes. No such build has run to its end in one go, and
   none fits in one working session of this machine: run 22 was built stage by stage, with its
   check loop partly by hand, its build folder was lost with the machine after run 24, and run
   26's routed database with the next machine.
