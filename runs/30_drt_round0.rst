@@ -69,6 +69,13 @@ East SRAM column       88.25 to 121.5  5,039 (10.0%)    10.4%
 East of the cluster    121.5 to 321    18,940 (37.5%)   62.1%
 =====================  ==============  ===============  ================
 
+.. figure:: 30_markers.png
+
+   The router's 50,554 markers after round 0 over the cells and SRAMs of run 30's
+   ``5_2_route.odb`` (``flow/marker_picture.tcl``, generated). At this scale the markers merge
+   into solid white; they leave the SRAM columns' interiors and the northeast notch clear, and
+   they cover the channel between the columns from top to bottom.
+
 The channel, an eighth of the width, holds two fifths of the markers (38% of them on M2). It
 holds the four lanes, the slot file and the lanes' write queues, whose third words are the
 1,073 flops that the RTL gained after run 26. That it makes the router slower is likely but not

@@ -99,6 +99,7 @@ Routing rounds, recovery in marker mode  ``[ERROR FLW-9085] the recovery pass fo
 Routing rounds, no state file            ``[ERROR FLW-9084] PCU_DRT_START_ROUND is 1 but no state file names the rounds before it`` (gcd)
 Routing rounds, state of round 1 for 2   ``[ERROR FLW-9084] PCU_DRT_START_ROUND is 2 but ... goes on at round 1`` (gcd)
 Made-up state file, one line             ``[ERROR FLW-9088] ... 5_2_route.state is not a state file of the rounds``
+Run 27's ``4_cts.odb`` for a marker map  ``[ERROR FLW-9089] ... 4_cts.odb has no DRC marker category`` (marker picture)
 =======================================  ============================================================================================
 
 Run 01 also failed the flow checks on real faults of the flow (see its record). The rows marked
