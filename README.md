@@ -72,7 +72,8 @@ stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to glo
 run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run
 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09, and the
 CI trials at c914c5e, 6403571, e169814, 63ed36e, ec879da, 34fe05a, c885c13, 51ce8b7,
-7a2d45a, 76819b1, e3bb0a3 and a673bc7 (11 passed, 0 failed, 38 min). Every
+7a2d45a, 76819b1, e3bb0a3, a673bc7 and 3581156 (11 passed, 0 failed, 34 min 36 s on a clean
+clone with an empty HOME and nothing else running). Every
 open item is listed in `signoff/pending`, and `doc/release.rst` gives the state of release 1.0,
 which has not been cut.
 
