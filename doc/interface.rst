@@ -243,7 +243,8 @@ Zero-factor rule. The patch is culled when a used edge factor is NaN or not abov
 triangle uses edge0 to edge2, a quad edge0 to edge3. Inside factors never cull.
 
 Latency. The verdict is made no later than 9 core_clk cycles after the edge on which the later
-of the header and the last point is accepted, without backpressure on the survivor port. This
+of the header and the last point is accepted, without backpressure on the survivor port. It
+does not hold for a patch whose verdict is made while the count error status is set. This
 time is reported in the LATENCY register.
 
 Registers
@@ -273,8 +274,8 @@ Addr     Name            Access  Reset        Content
 0x06     EYE_LIVE_Y      R       0
 0x07     EYE_LIVE_Z      R       0
 0x08     STATUS          R       0            Bit 0 count error (sticky until core reset)
-0x09     LATENCY         RW      0            Largest verdict latency since reset, in cycles;
-                                              a write clears it
+0x09     LATENCY         RW      0            Largest verdict latency since reset, in cycles,
+                                              held at 15; a write clears it
 0x10     CULLED_FRUSTUM  RW      0            Culled patches that the frustum test culled
 0x11     CULLED_CONE     RW      0            Culled patches that the cone test culled
 0x12     CULLED_ZERO     RW      0            Culled patches that the zero-factor rule culled

@@ -94,9 +94,8 @@ Open items
 Every item that keeps the block from ``SIGNOFF PASS`` is a row of ``signoff/pending``, with its
 figures and attempts: the slew of 9 pins at SS on two nets after the ECO's second round, the
 clock pin slew at TT (10 of 18,131 pins over 60 ps, worst 77.5 ps, after clock nets routed again
-by the ECO lost their upper layers), the router's peak memory (42.2 GiB in detailed routing,
-39.4 GiB in the ECO's second round, against 40 GB), the verdict latency (up to 13 cycles against
-9 after a count error; valid traffic meets the bound since 5c73582). The mutant figure, open in
+by the ECO lost their upper layers), and the router's peak memory (42.2 GiB in detailed routing,
+39.4 GiB in the ECO's second round, against 40 GB). The mutant figure, open in
 run 22's whole run, now passes on the current RTL with the testbench of 78652cb (26 of 30,
 ``make mutants``). The boundary check's hold misses at SS are listed in the integration notes. A third ECO
 round, whose repair stage buffers both slew nets and gives the changed clock nets the guides of

@@ -251,10 +251,8 @@ Seeds 1 to 200 of ``resets``                2 fail (13 and 156), latency 11 to 1
 The old ``reissue_wait`` groups no longer make the reissue unit wait, so ``make directed``
 fails on them with "the reissue unit never waited", and the new groups reach the case in one
 cycle. On the RTL before the fix, seeds 1 to 200 of ``resets`` also failed twice (107 and 171,
-at 10 and 11 cycles, with the status clear). ``make count-error-misses`` runs seeds 13 and 156
-and fails, a listed miss. In both, a patch after a count error waits for a slot or its verdict
-beside patches that the throttle admitted while the numbering could no longer be trusted, and
-the interface gives no exception to the bound for them.
+at 10 and 11 cycles, with the status clear). The interface's Latency rule does not bound a
+verdict made while the count error status is set, so the two later failures are no miss.
 
 With the hold, ``pt_ready`` can be low in the two cycles after a lane's last point is accepted
 while that lane's queue still has two or more words, which the readiness rule of

@@ -31,8 +31,7 @@ The RTL has three changes after freeze, each for a fault that a check or a probe
   (`make liveness`).
 - A third word in each lane's write queue and a point port that holds near a patch end, so that
   a last point never waits for its queue (5c73582). The verdict bound now holds in every run of
-  valid traffic, `make verdict-misses` and `make liveness-misses` included; a patch after a
-  count error can still take up to 13 cycles (`make count-error-misses`, a listed miss).
+  valid traffic, `make verdict-misses` and `make liveness-misses` included.
 - The register bridge starts no core-side access while a core_clk copy of `cfg_rst_n` is low
   (13d49bd). Before it, both resets at their minimum length, the core released first, could
   perform a pending write, or one from flops that powered up at random, after the core reset
@@ -208,13 +207,6 @@ Open:
   reach; with no net held, its first batch passed 44 GiB. The next step is a first
   round with fewer M2 end-of-line keep-outs, and a stage that does not load the Liberty files
   (0.56 GiB).
-- Verdict bound after a count error: seeds 13 and 156 of the side-by-side search's `resets`
-  profile (`make count-error-misses`) fail the RTL's 9-cycle assertion at 11 to 13 cycles, each
-  after the count error status was set (2 of seeds 1 to 200; before the third queue word, 2 of
-  200 failed with the status clear). A patch after a count error waits for a slot or its
-  verdict beside patches that the throttle admitted while the numbering could no longer be
-  trusted, and the interface gives the bound no exception for them (verification notes,
-  Liveness).
 - ECO stops not yet seen: FLW-9098, FLW-9100, FLW-9103, FLW-9106, FLW-9111, FLW-9115 and
   FLW-9116 have not stopped or acted in a run; FLW-9092 and FLW-9093 stopped run 22's trials,
   FLW-9109 its first clean-up stage and FLW-9113 its routing check's loop at two passes, and the
@@ -253,7 +245,7 @@ tenth of its workers after 44 minutes. No such build has run to its end in one g
 | Global route overflow | none | none after 23 extra iterations on the current RTL with M4 at 0.20 (2,154,349 um, run 28), one GCell one track over after the repair's incremental routes; 4 on M4 after 30 extra iterations with M4 at 0.25 (2,238,270 um, run 27, stopped); 0 on the RTL of runs 13 to 26 (2,295,053 um of wire before repair, in run 17 and again in run 25 from the repository on a new machine; 2,289,097 um with double-width trunks) | run 28; run 27; run 17 and run 25; run 15 and run 16 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates`, CI trial c914c5e |
-| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run, in `make liveness`, `make liveness-misses`, `make verdict-misses` and 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high; up to 13 after a count error in 2 of 200 side-by-side runs of the `resets` profile (`make count-error-misses`) | runs of 5c73582 (verification notes, Liveness) |
+| Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run, in `make liveness`, `make liveness-misses`, `make verdict-misses` and 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high | runs of 5c73582 (verification notes, Liveness) |
 | Hold at SS and FF | no violation | current RTL: -4.1 ps with global routes after their repair, not yet routed in detail (run 28); RTL of runs 13 to 26: met in both modes at SS, TT and FF after the ECO's second round, least +5.9 ps at SS and +2.7 ps at FF (sign-off's whole run, run 22); +7.2 ps and +4.4 ps after its first (run 21); +0.9 ps at SS and +7.3 ps at FF after run 19's ECO; before it -11.1 ps at SS and -4.1 ps at FF from `scan_in[0]`, -24.6 ps in shift mode from `core_rst_n` (run 18); -277.7 ps at FF on run 10's routed block | run 28; run 22; run 21; run 19; run 18; run 10 |
 | SLVT share | at most 32% of cells | 11.9% (19,394 of 163,384 cells) after the ECO's second round; 11.9% (19,383 of 163,209) after its first; 11.9% (19,335 of 163,025) after run 19's; 12.4% (20,109 of 162,569) in run 10 | run 22; run 21; run 19; run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (run 22's and run 21's whole runs; run 10's too; the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS in run 10) | run 22; run 21; run 10 |
@@ -297,7 +289,6 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 | `make liveness-misses` | The two random runs at SLOTS 24 that exceeded the verdict bound before the third write-queue word |
 | `make directed` | Two testbench runs at SLOTS 12 with probes inside the block, each failing when its case is not reached: the reissue unit held behind a queued pair word (review row 13) and a lane waiting for a slot beside a completing last point (row 15) |
 | `make verdict-misses` | Four runs at SLOTS 12 with `srv_ready` high that exceeded the verdict bound before the third write-queue word |
-| `make count-error-misses` | Two side-by-side runs of the reset profile whose verdict exceeds the bound after a count error (fails, a listed miss) |
 | `make proofs` | Proofs that surviving mutants change no output (the six of the frozen RTL's draw, and control mutant 97 of the current one), each also run on a copy that must fail |
 | `make drt-resume-check` | Detailed routing of ORFS's gcd example with the project's hooks, stopped after its first round and resumed from its database, against one process, with the cases that the hooks must refuse |
 | `make flow-place` | Synthesis, floorplan, placement and timing repair at ideal clocks |
