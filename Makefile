@@ -5,7 +5,7 @@ PLACED := build/flow/results/asap7/cascavel_pcu/base/3_place.odb
 FINAL_DIR := build/flow/results/asap7/cascavel_pcu/base
 FINAL := $(FINAL_DIR)/6_final.odb
 
-.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses count-error-misses directed proofs drt-resume-check bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
+.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses count-error directed proofs drt-resume-check bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
 	reset-sim slvt-share scan-shift final-floorplan accumulator
 
 all: flow-ci
@@ -39,9 +39,10 @@ verdict-misses:
 	python3 tests/proofs/side_by_side.py plain --profile row --seeds 24 51 55 69 --patches 6000 \
 		--plusargs +serve_high --jobs 2
 
-# Seeds of the reset profile whose verdict exceeds the 9-cycle bound after the count error
-# status is set (a listed miss, so not in CI)
-count-error-misses:
+# Seeds of the reset profile at SLOTS 12 whose verdicts after the count error status was set
+# take 11 to 13 cycles. The RTL's verdict assertion checks only the verdicts made while the
+# status is clear, which the interface bounds, and the search fails on any failed assertion.
+count-error:
 	python3 tests/proofs/side_by_side.py plain --profile resets --seeds 13 156 --patches 4000 --jobs 2
 
 # Directed runs of the testbench at SLOTS 12 with probes inside the block: the reissue unit held
@@ -136,7 +137,7 @@ signoff-run:
 # Every step runs, and the closing line counts them. The steps run side by side in three lanes,
 # and each step's log (build/ci/STEP.log) is printed when the step ends. A step counts as passed
 # only when it wrote its result, so a step that could not start counts as failed.
-CI_STEPS := model cases-check unit rates liveness directed mutants gpl-checks place-ci check-floorplan early
+CI_STEPS := model cases-check unit rates liveness directed count-error mutants gpl-checks place-ci check-floorplan early
 CI_LOGS := build/ci
 CI_TARGETS = $(CI_STEPS:%=ci-%)
 
@@ -187,6 +188,7 @@ ci-unit: | $(call ci_after,cases-check)
 ci-rates: | $(call ci_after,unit)
 ci-liveness: | $(call ci_after,rates)
 ci-directed: | $(call ci_after,liveness)
+ci-count-error: | $(call ci_after,directed)
 ci-gpl-checks ci-check-floorplan ci-early: | $(call ci_after,place-ci directed)
 
 .PHONY: $(CI_TARGETS)

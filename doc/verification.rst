@@ -252,7 +252,13 @@ The old ``reissue_wait`` groups no longer make the reissue unit wait, so ``make 
 fails on them with "the reissue unit never waited", and the new groups reach the case in one
 cycle. On the RTL before the fix, seeds 1 to 200 of ``resets`` also failed twice (107 and 171,
 at 10 and 11 cycles, with the status clear). The interface's Latency rule does not bound a
-verdict made while the count error status is set, so the two later failures are no miss.
+verdict made while the count error status is set, so the two later failures are no miss, and
+the RTL's verdict assertion now checks only the verdicts made while the status is clear.
+``make count-error`` (a step of ``make ci``) runs seeds 13 and 156 of ``resets``, which fails
+on any RTL assertion: it failed on both with the assertion on every verdict (2 and 1 failed
+assertions) and passes with it on the status-clear verdicts, as do seeds 1 to 200 of
+``resets`` (no failed assertion, longest queue wait 8). On the RTL before the fix, with the
+assertion so limited, seeds 107 and 171 still fail it once each.
 
 With the hold, ``pt_ready`` can be low in the two cycles after a lane's last point is accepted
 while that lane's queue still has two or more words, which the readiness rule of

@@ -207,9 +207,10 @@ module pcu_verdict #(
   end
 
   // CHECKS
+  // The interface bounds a verdict only while the count error status is clear.
 
   always_ff @(posedge clk) begin
-    if (!rst && frustum_valid) begin
+    if (!rst && frustum_valid && !count_error) begin
       verdict_bound: assert (latency <= 5'd9);
     end
   end

@@ -37,6 +37,14 @@ The RTL has three changes after freeze, each for a fault that a check or a probe
   perform a pending write, or one from flops that powered up at random, after the core reset
   (the `both_resets` run now covers it and fails on the old bridge).
 
+The RTL's verdict assertion, which is not synthesized, checks only the verdicts made while the
+count error status is clear, since the interface's Latency rule bounds no other. The layout of
+runs 27 to 31 was synthesized at 13d49bd, whose RTL and constraints differ from the current ones
+only in that assertion. Synthesis of the current
+RTL gives a netlist of the same function with other names and mapping (153,052 cells against
+153,059; a synthesis in a scratch build folder at the commit of the change), so a build from
+the repository lays out that netlist.
+
 The functional SDC now holds `test_mode` and `scan_en` at 0 in every environment, and the flow
 reads a repair variant that frees `scan_en` (`constraints/func_repair.sdc`, not handed off). Run
 27 built the block from synthesis at 13d49bd through the clock tree (setup -45.0 ps after the
@@ -93,6 +101,12 @@ Closed:
 - Verdict bound on valid traffic (5c73582): `make verdict-misses`, `make liveness-misses` and
   seeds 1 to 1000 of the side-by-side search with `srv_ready` high pass, where 36 of those
   1,000 seeds failed before the third write-queue word.
+- Verdict assertion and count errors: `make count-error` (in CI) runs the two seeds of the
+  side-by-side search's `resets` profile whose verdicts after a count error took 11 to 13
+  cycles. It failed on the RTL assertion that checked every verdict and passes on the current
+  one, which checks the verdicts made while the count error status is clear. On the RTL before
+  the third write-queue word, the current assertion still fails seeds 107 and 171, whose late
+  verdicts came with the status clear.
 - Both resets at their minimum length (13d49bd): the `both_resets` run releases the core first
   from a pending write and reads every register; it fails on the old bridge (EYE_X kept the cut
   write) and passes on the current one.
@@ -280,7 +294,7 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, case check, unit check, rates, liveness, directed runs, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement in its CI variant with the constraint and supply checks, detailed placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | The test command: model checks, case check, unit check, rates, liveness, directed runs, count-error runs, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement in its CI variant with the constraint and supply checks, detailed placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | The reference model's own checks |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only lock,design,bench,mutants,coverage` |
@@ -289,6 +303,7 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 | `make liveness-misses` | The two random runs at SLOTS 24 that exceeded the verdict bound before the third write-queue word |
 | `make directed` | Two testbench runs at SLOTS 12 with probes inside the block, each failing when its case is not reached: the reissue unit held behind a queued pair word (review row 13) and a lane waiting for a slot beside a completing last point (row 15) |
 | `make verdict-misses` | Four runs at SLOTS 12 with `srv_ready` high that exceeded the verdict bound before the third write-queue word |
+| `make count-error` | Two side-by-side runs of the reset profile at SLOTS 12 whose verdicts after a count error take 11 to 13 cycles; they fail on any RTL assertion, and the verdict assertion checks only verdicts made while the count error status is clear |
 | `make proofs` | Proofs that surviving mutants change no output (the six of the frozen RTL's draw, and control mutant 97 of the current one), each also run on a copy that must fail |
 | `make drt-resume-check` | Detailed routing of ORFS's gcd example with the project's hooks, stopped after its first round and resumed from its database, against one process, with the cases that the hooks must refuse |
 | `make flow-place` | Synthesis, floorplan, placement and timing repair at ideal clocks |
