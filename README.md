@@ -60,15 +60,18 @@ lanes' write queues gained their third words; whether that slows the router is n
 that pace the whole schedule takes far longer than a working session of this machine, so the
 detailed-routing stage now stops between two rounds at a given time (`PCU_DRT_STOP_BY`), and
 the next `make` goes on from its database after a pass that gives the router back the
-violation markers of the rounds before (`flow/drt_resume.tcl`, `make drt-resume-check`). Run 30 went on
-that way from its first round: the router read the round's wires in a new process and started
-round 1, which was stopped by hand after 41 minutes so that the work could land; round 1 is
-next, from round 0's database.
+violation markers of the rounds before (`flow/drt_resume.tcl`, `make drt-resume-check`). Run 31
+went on that way from the first round and ran round 1 in a new process: 250.7 minutes, 6,014
+violations and a router peak of 41.0 GiB (42,028 MB), with a quarter of the markers in the
+channel; it stopped before round 2 at its deadline, and round 2 is next, from round 1's
+database. Rounds 2 to 7 took 119.7 minutes in run 26; run in one process, they need no
+recovery pass.
 No detailed routing of the current RTL has ended, so sign-off, the hand-off views and the
-accumulator's figures on the extracted layout are not run. Detailed routing from its second
+accumulator's figures on the extracted layout are not run. Detailed routing from its third
 round, the ECO's two rounds and the whole sign-off run are still ahead.
 
-Figures below name their run: run 30 (the first round of detailed routing at 404d30e, and the
+Figures below name their run: run 31 (the second round of detailed routing, going on from run
+30's database at b942697), run 30 (the first round of detailed routing at 404d30e, and the
 stage going on from it at b6940db), run 29 (the first round of detailed routing at 42be5f4, stopped), run 28 (global routing and its repair at 398360a), run 27 (synthesis to global routing at 13d49bd), run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
 run 23 (repair stage at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
 fixes, routing check and clean-up passes at b2cde21 and 51ce8b7, whole sign-off run at d2a8b5a),
@@ -234,8 +237,8 @@ Open:
   of routing), about 2 hours for the routing check and its passes (run 22, at 8 threads), about
   20 minutes to the final database and GDS, and about 1 h 35 min of sign-off (run 22's whole run
   at 10 jobs), 13 to 15 hours in all. On the current RTL the first round of detailed routing
-  alone took 150.6 minutes (run 30, against 77.1 in run 26), so its whole schedule may take
-  10 hours or more; the stage stops between rounds with `PCU_DRT_STOP_BY` and goes on in a later
+  alone took 150.6 minutes (run 30, against 77.1 in run 26) and the second 250.7 (run 31,
+  against 144.1), so its whole schedule may take 10 hours or more; the stage stops between rounds with `PCU_DRT_STOP_BY` and goes on in a later
   `make`. A stop is cheap only before rounds 1 and 2, which rip up every net; before a later
 round the router must first find the markers again, which on run 30's block had not covered a
 tenth of its workers after 44 minutes. No such build has run to its end in one go, and
