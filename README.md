@@ -82,8 +82,9 @@ stages from fe3cb74, sign-off groups at 63ed36e), run 17 (flow of 585101c to glo
 run 16 (flow of 513b78e), run 15 (flow of 5f46111 and 9067ea9), run 14 (07550ce to b16dbb3), run
 13 (ee9daa2 to 6403571), run 10 (flow of aa89e44, whole sign-off run at afa1c00), run 09, and the
 CI trials at c914c5e, 6403571, e169814, 63ed36e, ec879da, 34fe05a, c885c13, 51ce8b7,
-7a2d45a, 76819b1, e3bb0a3, a673bc7 and 3581156 (11 passed, 0 failed, 34 min 36 s on a clean
-clone with an empty HOME and nothing else running). Every
+7a2d45a, 76819b1, e3bb0a3, a673bc7, 3581156 (11 passed, 0 failed, 34 min 36 s on a clean
+clone with an empty HOME and nothing else running) and 4f1a815 (12 passed, 0 failed, the
+count-error step among them, 31 min 19 s, likewise). Every
 open item is listed in `signoff/pending`, and `doc/release.rst` gives the state of release 1.0,
 which has not been cut.
 
@@ -117,7 +118,8 @@ Closed:
   verdict latency of 6 in the workload at all three, and 9 in `short` and `late_headers`.
 - Readiness rule for `hdr_ready` and `pt_ready` in `doc/interface.rst`, checked every cycle by
   the testbench. It catches one more mutant (24 of 30).
-- Mutants on the current RTL (`make mutants` at 78652cb): 26 of 30 in all modules (bar 26) and
+- Mutants on the current RTL (`make mutants` at 78652cb, and the same groups at one job at
+  4f1a815, after the verdict assertion's change, with the same survivors and coverage): 26 of 30 in all modules (bar 26) and
   18 of 20 in control logic (bar 14), lines 99.6%, branches 98.6%. Survivors 14, 16, 17 and 25
   are proved to change no output under the interface's reset and clock rules, and control
   survivor 97 with `scan_en` at 0 and one lane to a slot, the latter read from the RTL and not
@@ -267,8 +269,8 @@ tenth of its workers after 44 minutes. No such build has run to its end in one g
 | SLVT share | at most 32% of cells | 11.9% (19,394 of 163,384 cells) after the ECO's second round; 11.9% (19,383 of 163,209) after its first; 11.9% (19,335 of 163,025) after run 19's; 12.4% (20,109 of 162,569) in run 10 | run 22; run 21; run 19; run 10 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points (run 22's and run 21's whole runs; run 10's too; the flow's own analysis over the top straps read 6.42% VDD, 7.02% VSS in run 10) | run 22; run 21; run 10 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing | run 10 |
-| Mutants caught | 26 of 30 | 26 of 30 (control 18 of 20) on the current RTL, survivors 14, 16, 17 and 25 proved to change no output under the interface's rules (`make proofs`); 25 of 30 before the write-queue segments of `counts` changed case every 64 patches; 24 of 30 on the RTL of runs 13 to 26, all six survivors proved | `make mutants` at 78652cb; at a088b84; at 884cfc0 and cfb0b3e, run 22's whole sign-off run at d2a8b5a |
-| Coverage, lines and branches | 90% | 99.6%, 98.6% on the current RTL; 99.9%, 98.8% before | `make mutants` at 78652cb; `make mutants` at 884cfc0 |
+| Mutants caught | 26 of 30 | 26 of 30 (control 18 of 20) on the current RTL, survivors 14, 16, 17 and 25 proved to change no output under the interface's rules (`make proofs`); 25 of 30 before the write-queue segments of `counts` changed case every 64 patches; 24 of 30 on the RTL of runs 13 to 26, all six survivors proved | `make mutants` at 78652cb and 4f1a815; at a088b84; at 884cfc0 and cfb0b3e, run 22's whole sign-off run at d2a8b5a |
+| Coverage, lines and branches | 90% | 99.6%, 98.6% on the current RTL; 99.9%, 98.8% before | `make mutants` at 78652cb and 4f1a815; `make mutants` at 884cfc0 |
 
 ## Layout of the repository
 
