@@ -121,8 +121,8 @@ Not run or not settled
 - Rounds 2 to 7 have not run. In run 26 they took 119.7 minutes, 54% of its first two rounds;
   at that share they would take about 3.6 hours here. Run in one process from round 2, they
   need no recovery pass; a stop before round 3 or later would need it, and it has not finished
-  on the block. The next ``make`` is therefore best run without ``PCU_DRT_STOP_BY``, with the
-  session's time for it.
+  on the block. The next ``make`` is therefore best run without ``PCU_DRT_STOP_BY``, with about
+  four hours kept free for it.
 - The ECO's two rounds, the routing check, the final database, sign-off and the hand-off views
   are not run on the current RTL.
 - Whether the channel causes the slow rounds is not tested.
