@@ -1,0 +1,91 @@
+Run 32: detailed routing from round 2, in one process
+=====================================================
+
+Run 32 goes on from run 31's ``5_2_route.odb`` (the current RTL after rounds 0 and 1 of
+detailed routing) and runs the schedule from round 2 in one router process, with no deadline:
+``make .../5_3_fillcell.odb PCU_THREADS=8`` at 052b588, with ``-o`` for the stamps of the
+stages up to global routing, the router at 14 threads under jemalloc, workers of at most 5
+GCells. The resident set and the router's processor use were sampled every 30 and 60 seconds.
+Nothing else ran beside it.
+
+Start
+-----
+
+The detailed-routing stamps were brought up to date first (``make`` on the three stamp files:
+none changed, so they kept their dates, 08:39 and 16:22 UTC, before the state file's 20:41).
+The make then went on from round 2 with the resume script, as the state file asked:
+
+.. code-block:: text
+
+   [INFO FLW-9086] round 2 rips up every net, so no marker is recovered (0 after a markers-only step)
+
+Pin access took 5.8 minutes, and round 2 began 7.5 minutes after the make started.
+
+Round 2
+-------
+
+======================  ==========  ==========  =====================  ================
+Workers done            Minutes     Violations  Router's memory (MB)   Round 1 (run 31,
+                                                                       minutes)
+======================  ==========  ==========  =====================  ================
+10%                     41.5        457         11,364                 39.7
+20%                     67.6        1,008       13,368                 62.8
+30%                     86.7        1,190       26,997                 79.8
+40%                     127.5       1,556       38,945                 116.8
+50%                     133.0       2,068       7,505                  123.1
+60%                     179.7       2,447       12,319                 161.7
+70%                     205.2       2,818       13,325                 185.9
+80%                     228.2       2,928       28,218                 204.7
+90%                     277.9       3,297       39,239                 244.4
+100%                    285.1       3,458       6,075                  250.5
+======================  ==========  ==========  =====================  ================
+
+The hook's lines at the round's end:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4155.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      1      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0     62      0     59      0     61      0    107      0
+   EOL                  0    246      0     20      0     26      0      2      0      4      0      1
+   Metal Spacing       37     44      0    410      0     84      0     64      0    100      0     90
+   Recheck             17    389      0    260      0     31      0      0      0      0      0      0
+   Short                0    245      8     92      0     47      0     35      0     50      0     34
+   eolKeepOut           0   1293      0     96      0    103      0     15      0     18      0      3
+   [INFO DRT-0267] cpu time = 63:58:34, elapsed time = 04:45:16, memory = 5791.88 (MB), peak = 41837.29 (MB)
+   [INFO FLW-9081] round 2 (size 5, offset -4, rip-up 1): 285.3 min, 4155 violations, peak 40.9 GiB
+
+Round 2 took 285.3 minutes, longer than round 1 (250.7 in run 31), and left 4,155 violations
+(6,014 after round 1). Run 26's round 2, on the RTL before the third write-queue word and in
+one process with its rounds 0 and 1, took 66.1 minutes, 0.46 of its round 1; here the round
+took 1.14 times round 1, and each of its tenths took about as long as the same tenth of round
+1. The wire after the round is 1,811,404 um with 2,214,994 vias (after round 1: 1,812,746 um
+and 2,217,624 vias).
+
+The router's own peak so far is 41,837.29 MB (40.9 GiB); the highest sample, 42,816,728 kB
+(40.8 GiB), was at 00:58 UTC, between the round's 50% and 60% marks. The router kept 13.4 of
+its 14 threads busy on average over the 293 minutes sampled to the round's end, and under 10
+in 16 of them.
+
+Round 3
+-------
+
+Round 3 rips up only where markers are. It reached its first tenth 15.7 minutes in, with
+3,851 violations. In run 26, round 3 took 33.4 minutes, half of round 2, and rounds 4 to 7
+another 20.2. The router writes its wires only when the process ends, so every round of this
+process is lost if it is stopped before the schedule ends.
+
+Not run or not settled
+----------------------
+
+- Rounds 3 to 7 had not ended when this record was written; the build folder still holds run
+  31's round-1 database and state file, and the next record gives the rounds' result.
+- The ECO's two rounds, the routing check, the final database, sign-off and the hand-off views
+  are not run on the current RTL.
+- Whether the channel causes the slow rounds is not tested. The band counts of run 31's record
+  need the router's marker report, which it writes only when the process ends.
+- The schedule of this build stopped twice and went on, so its routed result will not repeat a
+  build that runs in one process.
+- The layout was synthesized at 13d49bd, as in runs 27 to 31, and the stages up to global
+  routing are kept with ``-o``.
