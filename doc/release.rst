@@ -25,10 +25,10 @@ That database and its views were lost with the machine that held the build folde
 24. Runs 25 and 26 rebuilt and routed the same RTL, and their build folder was lost with the
 next machine. The RTL has changed since (the third write-queue word at 5c73582 and the register
 bridge's hold-off at 13d49bd), so run 22's database is no longer the current design, and run 27
-builds the current RTL from synthesis. Its detailed routing has run three rounds (run 30, 150.6
-minutes, twice run 26's first round; run 31, 250.7 minutes; run 32, 285.3 minutes for round 2,
-in a process that went on to the later rounds), and the stage can stop between rounds and go
-on in a later ``make``, since the whole schedule takes longer than a working session. The figures and views below are run 22's as they were
+builds the current RTL from synthesis. Its detailed routing has written two rounds (run 30, 150.6
+minutes, twice run 26's first round; run 31, 250.7 minutes). The stage can stop between rounds
+and go on in a later ``make``, since the whole schedule takes longer than a working session,
+but run 32, which went on from round 2, failed in round 3 with DRT-1231 and wrote nothing. The figures and views below are run 22's as they were
 recorded, and ``make handoff`` cannot rebuild them until a final database of the current RTL
 exists.
 

@@ -1,5 +1,5 @@
-Run 32: detailed routing from round 2, in one process
-=====================================================
+Run 32: detailed routing from round 2, in one process, stopped by DRT-1231 in round 3
+=====================================================================================
 
 Run 32 goes on from run 31's ``5_2_route.odb`` (the current RTL after rounds 0 and 1 of
 detailed routing) and runs the schedule from round 2 in one router process, with no deadline:
@@ -63,7 +63,7 @@ took 1.14 times round 1, and each of its tenths took about as long as the same t
 1. The wire after the round is 1,811,404 um with 2,214,994 vias (after round 1: 1,812,746 um
 and 2,217,624 vias).
 
-The router's own peak so far is 41,837.29 MB (40.9 GiB); the highest sample, 42,816,728 kB
+The router's own peak at the round's end was 41,837.29 MB (40.9 GiB); the highest sample, 42,816,728 kB
 (40.8 GiB), was at 00:58 UTC, between the round's 50% and 60% marks. The router kept 13.4 of
 its 14 threads busy on average over the 293 minutes sampled to the round's end, and under 10
 in 16 of them.
@@ -71,21 +71,34 @@ in 16 of them.
 Round 3
 -------
 
-Round 3 rips up only where markers are. It reached its first tenth 15.7 minutes in, with
-3,851 violations. In run 26, round 3 took 33.4 minutes, half of round 2, and rounds 4 to 7
-another 20.2. The router writes its wires only when the process ends, so every round of this
-process is lost if it is stopped before the schedule ends.
+Round 3 rips up only where markers are. It reached its first tenth 15.7 minutes in, with 3,851
+violations, and 23.4 minutes in (03:18 UTC) the router stopped with an error:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin front.accumulator.g_lane\[0\].result_q\[91\]$_DFF_P_/D does not have access point
+   Error: drt_resume.tcl, 23 DRT-1231
+   make: *** [flow/flow.mk:157: .../5_3_fillcell.odb] Error 2
+
+The router writes its wires only when the process ends normally, so rounds 2 and 3 are lost:
+``5_2_route.odb`` (20:42 UTC) and ``5_2_route.state`` are still run 31's, after round 1. In
+run 26, which ran every round in the process that started from global routing, round 3 and
+the rounds after it ran to no violation on the RTL before. Rounds 1 and 2 of runs 31 and 32,
+which rip up every net, ran in processes that read routed wires and did not stop. The first
+round in such a process that keeps unmarked nets as they are stopped here on a pin that the
+worker finds without an access point; why that pin has none in this process is not found.
 
 Not run or not settled
 ----------------------
 
-- Rounds 3 to 7 had not ended when this record was written; the build folder still holds run
-  31's round-1 database and state file, and the next record gives the rounds' result.
+- Rounds 2 to 7 of the current RTL have not been written. A process that goes on from a routed
+  database has now failed in its first round that rips up only at markers, so the stage as it
+  stands cannot finish a schedule that stopped after round 1. Not yet tried: the pin's access
+  points in the database that the resumed process reads, and destroying the wires of the nets
+  on pins without one before such a round.
 - The ECO's two rounds, the routing check, the final database, sign-off and the hand-off views
   are not run on the current RTL.
 - Whether the channel causes the slow rounds is not tested. The band counts of run 31's record
   need the router's marker report, which it writes only when the process ends.
-- The schedule of this build stopped twice and went on, so its routed result will not repeat a
-  build that runs in one process.
 - The layout was synthesized at 13d49bd, as in runs 27 to 31, and the stages up to global
   routing are kept with ``-o``.

@@ -65,16 +65,16 @@ went on that way from the first round and ran round 1 in a new process: 250.7 mi
 violations and a router peak of 41.0 GiB (42,028 MB), with a quarter of the markers in the
 channel; it stopped before round 2 at its deadline. Run 32 went on from round 1's database in
 one process with no deadline: round 2 took 285.3 minutes (66.1 in run 26) and left 4,155
-violations, with a router peak of 40.9 GiB so far, and the process went on to round 3, which
-was running at this commit. The router writes its wires only when its process ends, so until
-run 32's record gives the result, the build folder holds round 1's database, and a stop of the
-process loses every round that it ran.
+violations, with a router peak of 40.9 GiB, and round 3, the first that rips up only at
+markers, stopped the router 23 minutes in with DRT-1231 (a pin without an access point). The
+router writes nothing until its process ends, so the build folder still holds round 1's
+database, and a stage that goes on from a routed database does not yet finish the schedule.
 No detailed routing of the current RTL has ended, so sign-off, the hand-off views and the
 accumulator's figures on the extracted layout are not run. Detailed routing from its third
 round, the ECO's two rounds and the whole sign-off run are still ahead.
 
-Figures below name their run: run 32 (the third round of detailed routing, going on from run
-31's database at 052b588), run 31 (the second round of detailed routing, going on from run
+Figures below name their run: run 32 (the third and fourth rounds of detailed routing, going on from run
+31's database at 052b588, stopped by DRT-1231), run 31 (the second round of detailed routing, going on from run
 30's database at b942697), run 30 (the first round of detailed routing at 404d30e, and the
 stage going on from it at b6940db), run 29 (the first round of detailed routing at 42be5f4, stopped), run 28 (global routing and its repair at 398360a), run 27 (synthesis to global routing at 13d49bd), run 26 (detailed routing at 86f9fca), run 25 (cfb0b3e), run 24 (repair stage with the flow of cfb0b3e),
 run 23 (repair stage at b2cde21), run 22 (second ECO round: repair at 9d696e3, routing at fb76a06 with 9d696e3's
@@ -244,7 +244,7 @@ Open:
   20 minutes to the final database and GDS, and about 1 h 35 min of sign-off (run 22's whole run
   at 10 jobs), 13 to 15 hours in all. On the current RTL the first round of detailed routing
   alone took 150.6 minutes (run 30, against 77.1 in run 26), the second 250.7 (run 31,
-  against 144.1) and the third 285.3 (run 32, against 66.1), so its whole schedule may take 13 hours or more; the stage stops between rounds with `PCU_DRT_STOP_BY` and goes on in a later
+  against 144.1) and the third 285.3 (run 32, against 66.1, in a process that then failed), so its whole schedule may take 13 hours or more; the stage stops between rounds with `PCU_DRT_STOP_BY` and goes on in a later
   `make`. A stop is cheap only before rounds 1 and 2, which rip up every net; before a later
 round the router must first find the markers again, which on run 30's block had not covered a
 tenth of its workers after 44 minutes. No such build has run to its end in one go, and
