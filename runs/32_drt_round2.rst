@@ -87,15 +87,19 @@ the rounds after it ran to no violation on the RTL before. Rounds 1 and 2 of run
 which rip up every net, ran in processes that read routed wires and did not stop. The first
 round in such a process that keeps unmarked nets as they are stopped here on a pin that the
 worker finds without an access point; why that pin has none in this process is not found.
+In the database that the process read (run 31's ``5_2_route.odb``), the instance, an
+``SDFHx1_ASAP7_75t_L`` placed at (170.586, 46.980) um, R0, east of the SRAM cluster, has one
+preferred access point on D, as on each of its other signal pins (``getPrefAccessPoints`` on
+each of its terminals in ``openroad``).
 
 Not run or not settled
 ----------------------
 
 - Rounds 2 to 7 of the current RTL have not been written. A process that goes on from a routed
   database has now failed in its first round that rips up only at markers, so the stage as it
-  stands cannot finish a schedule that stopped after round 1. Not yet tried: the pin's access
-  points in the database that the resumed process reads, and destroying the wires of the nets
-  on pins without one before such a round.
+  stands cannot finish a schedule that stopped after round 1. Not yet tried: the access points that
+  the resumed process's own pin access gives that pin, and destroying the wires of the nets on
+  pins without one before such a round.
 - The ECO's two rounds, the routing check, the final database, sign-off and the hand-off views
   are not run on the current RTL.
 - Whether the channel causes the slow rounds is not tested. The band counts of run 31's record
