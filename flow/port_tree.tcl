@@ -87,18 +87,22 @@ proc clock_trim_unbuffer {buffer} {
   return $pins
 }
 
-# Buffers whose outputs lost every load, and those above them
+# Buffers whose outputs lost every load, and those above them. Returns the nets destroyed, with
+# their names, so that no later move of the round hangs a group on one of them.
 proc clock_trim_sweep {net} {
+  set destroyed {}
   while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     set driver [clock_trim_driver $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
     set input [[$inst findITerm A] getNet]
+    dict set destroyed $net [$net getName]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $input
   }
+  return $destroyed
 }
 
 # Clock pins of registers and SRAMs below a net
@@ -350,7 +354,16 @@ for {set round 1} {$round <= $::env(PCU_PORT_ROUNDS)} {incr round} {
       $pin disconnect
       $pin connect $best
     }
-    clock_trim_sweep $old
+    # A tap net that lost its last load to this move is gone, with the buffers above it that
+    # drove nothing else, and leaves the round's list of taps.
+    set swept [clock_trim_sweep $old]
+    set taps [lmap tap $taps {
+      if {[dict exists $swept [lindex $tap 0]]} {
+        utl::info FLW 9069 "tap [dict get $swept [lindex $tap 0]] swept, having lost its last loads to this move"
+        continue
+      }
+      set tap
+    }]
     if {$leaf} {
       set buffer [clock_trim_buffer BUFx8_ASAP7_75t_L $head]
       dict set heads $key [list [$buffer findITerm A]]
