@@ -5,10 +5,8 @@ Release 1.0 has not been cut. A release is one ``make signoff`` from a clean che
 ``SIGNOFF PASS`` in both modes, then ``make handoff`` with both view checks passing, then
 ``signoff run signoff/cascavel_pcu.toml --release``. None of the three has been done at one
 commit: the block is not signed off, and no ``make signoff`` from a clean checkout has run to its
-end in one go (it needs about 3 hours to global routing and its repair, 4 h 17 min to 6 hours of
-detailed routing, about 1 h 15 min for each of the ECO's two rounds, about 2 hours for the routing check
-and its passes, about 20 minutes to the final database and GDS, and about 1 h 35 min of
-sign-off). These notes give the state of the best routed database
+end in one go (on the current RTL, detailed routing alone needs 13 hours or more; see the
+README's open items). These notes give the state of the best routed database
 and its views, so that the chip and tessellator owners can start from them, and list what
 stands between it and the release.
 
@@ -21,19 +19,16 @@ round (repair at 9d696e3, routing with the flow of fb76a06 and 9d696e3's fixes),
 routing check of b2cde21 and three clean-up passes (51ce8b7 and 138a33b), which took its 220
 markers between held nets and nets routed again to none.
 
-That database and its views were lost with the machine that held the build folder, after run
-24. Runs 25 and 26 rebuilt and routed the same RTL, and their build folder was lost with the
-next machine. The RTL has changed since (the third write-queue word at 5c73582 and the register
-bridge's hold-off at 13d49bd), so run 22's database is no longer the current design, and run 27
-builds the current RTL from synthesis. Its detailed routing has written two rounds (run 30, 150.6
-minutes, twice run 26's first round; run 31, 250.7 minutes). The stage can stop between rounds
-and go on in a later ``make``, since the whole schedule takes longer than a working session,
-but run 32, which went on from round 2, failed in round 3 with DRT-1231 and wrote nothing. The figures and views below are run 22's as they were
-recorded, and ``make handoff`` cannot rebuild them until a final database of the current RTL
-exists.
+That database and its views were lost with the machine that held the build folder, and its
+RTL has neither the verdict-bound mend (5c73582) nor the register bridge's mend (13d49bd), and
+its sign-off timed the functional SDC from before b4e308e. No layout of the current RTL has
+finished: its build reaches global routing and its repair (run 33; run 34 again), and its
+detailed routing has not ended (runs 30 to 32 on the netlist of 13d49bd: 150.6, 250.7 and
+285.3 minutes for the first three rounds, then DRT-1231 in round 3 of a split schedule). The
+figures and views below are run 22's as they were recorded, and ``make handoff`` cannot rebuild
+them until a final database of the current RTL exists.
 
-The whole sign-off run on its final database (``make signoff-run`` at d2a8b5a, in a checkout
-with the locked limits' source folder beside it) ends ``SIGNOFF OPEN`` (25 groups pass; open: mutants, clocks, electrical), in 1 h 35 min at 10
+The whole sign-off run on its final database (``make signoff-run`` at d2a8b5a) ends ``SIGNOFF OPEN`` (25 groups pass; open: mutants, clocks, electrical), in 1 h 35 min at 10
 jobs:
 
 ==================  ======  ===================================================================
@@ -93,13 +88,11 @@ Open items
 ----------
 
 Every item that keeps the block from ``SIGNOFF PASS`` is a row of ``signoff/pending``, with its
-figures and attempts: the slew of 9 pins at SS on two nets after the ECO's second round, the
-clock pin slew at TT (10 of 18,131 pins over 60 ps, worst 77.5 ps, after clock nets routed again
-by the ECO lost their upper layers), and the router's peak memory (42.2 GiB in detailed routing,
-39.4 GiB in the ECO's second round, against 40 GB). The mutant figure, open in
-run 22's whole run, now passes on the current RTL with the testbench of 78652cb (26 of 30,
-``make mutants``). The boundary check's hold misses at SS are listed in the integration notes. A third ECO
-round, whose repair stage buffers both slew nets and gives the changed clock nets the guides of
-their first routing (runs 23 and 24), has not been routed to its end, and a whole ``make
-signoff`` from a clean checkout with two ECO rounds and the routing check has not run in one
-go.
+figures and attempts. First among them: no layout of the current RTL has finished, so it has no
+sign-off run, no ``make accumulator`` figures (the accumulator's area and update-loop slack at
+SS are missed; only placement figures exist, run 33) and no views. On run 22's layout: the slew
+of 9 pins at SS on two nets, the clock pin slew at TT (10 of 18,131 pins over 60 ps, worst
+77.5 ps), and the boundary check's hold misses at SS (integration notes). The router's peak
+memory is over the 40 GB limit (42.2 GiB on the RTL of runs 13 to 26, 41.0 GiB on the current
+RTL). The mutant figure, open in run 22's whole run, passes on the current RTL (26 of 30,
+``make mutants`` at 78652cb).
