@@ -56,6 +56,10 @@ export POST_RESIZE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PCU_ROOT)/flow/supplies.tcl
 export TNS_END_PERCENT = 100
+# Cells padded by two sites each side in global placement and one in detailed placement (also
+# in flow/grt_post.tcl): the first round of detailed routing took 54.8 minutes, not 150.6 (run 35)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PCU_ROOT)/flow/cts_pre.tcl

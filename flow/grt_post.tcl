@@ -14,6 +14,8 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 repair_design -max_wire_length $::env(PCU_GRT_MAX_WIRE) -verbose
 global_route -start_incremental
 detailed_placement
