@@ -22,9 +22,10 @@ markers between held nets and nets routed again to none.
 That database and its views were lost with the machine that held the build folder, and its
 RTL has neither the verdict-bound mend (5c73582) nor the register bridge's mend (13d49bd), and
 its sign-off timed the functional SDC from before b4e308e. No layout of the current RTL has
-finished: its build reaches global routing and its repair (run 33; run 34 again), and its
-detailed routing has not ended (runs 30 to 32 on the netlist of 13d49bd: 150.6, 250.7 and
-285.3 minutes for the first three rounds, then DRT-1231 in round 3 of a split schedule). The
+finished: with the cells padded in placement, its build reaches the second round of detailed
+routing (run 35: 54.8 and 108.9 minutes for the first two rounds), and no process has yet run
+the schedule to its end; one that went on from a routed database stopped in round 3 with
+DRT-1231 (run 32). The
 figures and views below are run 22's as they were recorded, and ``make handoff`` cannot rebuild
 them until a final database of the current RTL exists.
 

@@ -41,21 +41,22 @@ The RTL's verdict assertion, which is not synthesized, checks the verdicts made 
 error status is clear (4f1a815), since the interface's Latency rule bounds no other.
 
 Layout of the current RTL:
-- Synthesis to global routing and its repair ends with no overflow, setup -10.4 ps and hold
-  -3.4 ps with global-route parasitics, 168,329 cells (run 33, at b1980bb with the clock-tree
-  trim of 1b0e729). Its database was lost with its machine; run 34 builds it again.
-- Detailed routing has not ended. On the netlist of 13d49bd, whose RTL differs from the current
-  one only in the verdict assertion, which is not synthesized, its first three rounds took
-  150.6, 250.7 and 285.3 minutes at 14 threads and left 90,085, 6,014 and 4,155 violations
-  (runs 30 to 32). The schedule in one process would take 13 hours or more, longer than a
-  working session of this machine. Split between processes (`PCU_DRT_STOP_BY`), it stops the
-  router in round 3, the first round that rips up only at markers, with DRT-1231 (a pin without
-  an access point; run 32).
+- Synthesis to global routing and its repair, with the cells padded in placement (e3f32ef):
+  no overflow after 12 extra iterations, setup -23.3 ps, TNS -0.46 ns and hold -20.1 ps with
+  global-route parasitics (run 35). Without the padding: -10.4 ps, -0.054 ns and -3.4 ps
+  (run 33, repeated exactly by run 34).
+- Detailed routing has not ended. Run 35's first two rounds took 54.8 and 108.9 minutes at 14
+  threads and left 74,698 and 10,889 violations (on the unpadded netlist, runs 30 and 31: 150.6
+  and 250.7 minutes, 90,085 and 6,014 violations). The stage then stopped before round 2 at its
+  deadline and wrote its database. A process that goes on from such a database has stopped
+  the router in round 3, the first round that rips up only at markers, with DRT-1231 (a pin
+  without an access point; run 32), and no process has yet run the padded schedule to its end.
 - Not run on the current RTL: the ECO's two rounds, the routing check, the final database and
   GDS, the whole sign-off run, `make accumulator` and `make handoff`.
 
-Figures name their run, and each run has a record in `runs/`: run 34 (synthesis to the first
-round of detailed routing at 1b0e729), run 33 (synthesis to
+Figures name their run, and each run has a record in `runs/`: run 35 (placement to the second
+round of detailed routing with the padding of e3f32ef, from run 34's synthesis), run 34
+(synthesis to global routing and its repair at 1b0e729), run 33 (synthesis to
 global routing and its repair at b1980bb, the clock tree on with the trim of 1b0e729; side
 runs 33b and 33c), runs 30 to 32 (detailed routing of the netlist of 13d49bd at 404d30e,
 b942697 and 052b588), run 26 (detailed routing of the RTL of runs 13 to 26 at 86f9fca), runs
@@ -64,7 +65,7 @@ finished layout: run 18's detailed routing at fe3cb74, the ECO's second round wi
 at 9d696e3 and its routing at fb76a06, the routing check and clean-up passes at b2cde21,
 51ce8b7 and 138a33b, and sign-off's whole run at d2a8b5a), runs 16 to 18 (flow of 513b78e,
 585101c and fe3cb74), run 10 (flow of aa89e44), run 09 (the frozen RTL's synthesis), and the
-CI trial at 4f1a815. Every open item is listed in `signoff/pending`, and `doc/release.rst`
+CI trial at e3f32ef. Every open item is listed in `signoff/pending`, and `doc/release.rst`
 gives the state of release 1.0, which has not been cut.
 
 Closed on the current RTL:
@@ -104,8 +105,8 @@ Closed on the current RTL:
   cell.
 - CI time: `make ci` runs its steps in three lanes side by side (testbench checks, sign-off
   groups, flow) within the machine's 15 cores; the flow lane sets the time. The trial of
-  4f1a815 on a clean clone with an empty HOME and nothing else running took 31 min 19 s (12
-  passed, 0 failed).
+  e3f32ef on a clean clone with an empty HOME took 21 min 1 s at the lowest priority beside
+  detailed routing at 14 threads (12 passed, 0 failed).
 
 Closed on the last finished layout only (run 22, RTL of runs 13 to 26), not yet on the current
 RTL:
@@ -131,14 +132,15 @@ Open:
   final database, no whole sign-off run and no hand-off views (Status above). Not yet tried for
   the split schedule's DRT-1231: the access points that the resumed process's own pin access
   gives the failing pin, and destroying the wires of the nets on pins without one before a
-  round that rips up only at markers. Not tested: whether the channel between the SRAM columns,
-  which holds two fifths of round 0's markers (run 30), makes the rounds slow; a channel of
-  44.9 um instead of 40.2 um did not converge in global routing (run 33b, 8 overflow).
+  round that rips up only at markers. Setup and hold after global routing are worse with the
+  cell padding (run 35) than without it (run 33), and the ECO has not yet repaired either on
+  extracted wires.
 - **Missed: accumulator area and worst update-loop slack at SS** on an extracted layout of the
   current RTL. `make accumulator` gives both on the whole sign-off run's netlist and slow-corner
   extraction, and no such run exists. Measured only on the placed database, with placement
-  wires and ideal clocks, by `make flow-reports` (`flow/reports.tcl`): 3,073 um2 (20,484 cells,
-  2,632 registers), update loop +186.3 ps, into it +51.1 ps, out of it +68.9 ps (run 33).
+  wires and ideal clocks, by `make flow-reports` (`flow/reports.tcl`): 3,102 um2 (20,743 cells,
+  2,632 registers), update loop +216.4 ps, into it +35.8 ps, out of it +66.6 ps with the cell
+  padding (run 35); 3,073 um2, +186.3 ps, +51.1 ps and +68.9 ps without it (runs 33 and 34).
 - Slew on the last finished layout (run 22): 9 pins over the 320 ps limit at SS (worst 379.1
   ps), 9 at TT and 3 at FF, on two nets that the repair's estimate read far below their
   extraction. The ECO now sets each net's margin from its estimate-to-extraction ratio and
@@ -149,8 +151,8 @@ Open:
   the clock layers. The ECO now routes a changed clock net from the guides of its first
   detailed routing (`flow/clock_guides.tcl`); the routing of the one round with it (run 24)
   was cut off, so its effect is not measured.
-- Clock tree of the current RTL: 7 register groups outside the trim's 25 ps window after the
-  tree (run 33), not traced.
+- Clock tree of the current RTL: 11 register groups outside the trim's 25 ps window after the
+  tree, one of them 64.1 ps late (run 35; 7 without the padding, run 33), not traced.
 - Boundary hold at SS in run 22's views: six `pt_data` inputs miss their budget by up to 4.8 ps
   (integration notes).
 - Detailed routing memory: the router's peak is over the 40 GB limit, 42.2 GiB in the second
@@ -158,10 +160,11 @@ Open:
   at 14 threads under jemalloc with no swap file. Not tried: a first round with fewer M2
   end-of-line keep-outs, and a routing stage without the Liberty files.
 - Build time: a whole `make signoff` from a clean checkout has not run to its end in one go.
-  On the RTL of runs 13 to 26 it needs 13 to 15 hours (about 3 h to global routing and its
+  On the RTL of runs 13 to 26 it needed 13 to 15 hours (about 3 h to global routing and its
   repair, about 6 h of detailed routing, 1 h 15 min for each ECO round, 2 h for the routing
-  check, 20 minutes to GDS and 1 h 35 min of sign-off); on the current RTL, detailed routing
-  alone needs 13 hours or more.
+  check, 20 minutes to GDS and 1 h 35 min of sign-off). On the current RTL with the padding,
+  synthesis to global routing and its repair took about 2 h 25 min at 8 threads (run 34, without
+  the padding, beside run 35 and a CI trial), and detailed routing's first two rounds 54.8 and 108.9 minutes (run 35).
 - ECO stops not yet seen in a run: FLW-9098, FLW-9100, FLW-9103, FLW-9106, FLW-9111, FLW-9115,
   FLW-9116, FLW-9119 and FLW-9121.
 - Control mutant survivor 103, a later retirement of a culled patch's entry, has neither a
@@ -171,25 +174,25 @@ Open:
 
 ## Targets and measured results
 
-Current RTL: no layout has finished, so its figures below stop at global routing and its repair
-(run 33). Last finished layout: run 22, on the RTL of runs 13 to 26, with sign-off's whole run at
-d2a8b5a.
+Current RTL: no layout has finished, so its figures below stop at global routing and its repair,
+with the cell padding (run 35) and without it (run 33). Last finished layout: run 22, on the RTL
+of runs 13 to 26, with sign-off's whole run at d2a8b5a.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 900 MHz (1111 ps) at SS with 5% OCV | current RTL: setup -10.4 ps, TNS -0.054 ns with global routes after their repair, not routed in detail; last finished layout: least setup slack +10.1 ps at SS in both modes | run 33; run 22 (sign-off's whole run) |
-| Hold at SS and FF | no violation | current RTL: -3.4 ps, worst of SS and FF, with global routes after their repair; last finished layout: least +5.9 ps at SS and +2.7 ps at FF in both modes | run 33; run 22 (sign-off's whole run) |
-| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | current RTL: 168,329 standard cells besides taps after the repair with global routes; last finished layout: 163,384 | run 33; run 22 |
-| Synthesized cells | size bar 225,000 | 153,052 (current RTL, 34,519 um2) | run 33 |
+| Clock | 900 MHz (1111 ps) at SS with 5% OCV | current RTL: setup -23.3 ps, TNS -0.46 ns with global routes after their repair (-10.4 ps, -0.054 ns without the padding), not routed in detail; last finished layout: least setup slack +10.1 ps at SS in both modes | run 35; run 33; run 22 (sign-off's whole run) |
+| Hold at SS and FF | no violation | current RTL: -20.1 ps, worst of SS and FF, with global routes after their repair (-3.4 ps without the padding); last finished layout: least +5.9 ps at SS and +2.7 ps at FF in both modes | run 35; run 33; run 22 (sign-off's whole run) |
+| Placed cells | about 150,000 (planned size, corrected from 50,000 after the first synthesis) | current RTL: 156,953 standard cells besides taps at placement with the padding; 168,329 after the repair with global routes without it; last finished layout: 163,384 | run 35; run 33; run 22 |
+| Synthesized cells | size bar 225,000 | 153,052 (current RTL, 34,519 um2) | runs 33 and 34 |
 | SRAMs | ten 64x256 | ten | RTL |
 | Accumulator slots | 12 to 24 | 12 | RTL |
 | Utilization of the L | 46% | 47.1% in the last finished layout (floorplan check) | run 22 |
-| Accumulator area, update-loop slack at SS | given in the run records: area, and worst update-loop slack at SS | **missed**: no sign-off run of the current RTL exists for `make accumulator`. At placement, with placement wires and ideal clocks (`make flow-reports`): 3,073 um2 (20,484 cells, 2,632 registers), update loop +186.3 ps | run 33 |
-| Global route overflow | none | none after 12 extra iterations (2,242,722 um) | run 33 |
+| Accumulator area, update-loop slack at SS | given in the run records: area, and worst update-loop slack at SS | **missed**: no sign-off run of the current RTL exists for `make accumulator`. At placement, with placement wires and ideal clocks (`make flow-reports`): 3,102 um2 (20,743 cells, 2,632 registers), update loop +216.4 ps with the padding; 3,073 um2, +186.3 ps without it | run 35; run 33 |
+| Global route overflow | none | none after 12 extra iterations (2,321,002 um; 2,242,722 um without the padding) | run 35; run 33 |
 | Cycles per 16-point patch, 80% survivors | at most 4.0 | 4.0 at SLOTS 12, 16 and 24 | `make rates` at 5c73582 |
 | Cycles per 16-point patch, all survive | at most 5.0 | 5.0 at SLOTS 12, 16 and 24 | `make rates` at 5c73582 |
 | Verdict latency | at most 9 cycles | 6 in the workload; at most 9 in every testbench run, in `make liveness`, `make liveness-misses`, `make verdict-misses` and 1,000 side-by-side runs at SLOTS 12 with `srv_ready` high | runs of 5c73582 (verification notes, Liveness) |
-| SLVT share | at most 32% of cells | current RTL: 11.1% (18,763 cells) after the repair with global routes; last finished layout: 11.9% (19,394 of 163,384) | run 33; run 22 |
+| SLVT share | at most 32% of cells | current RTL: 8.2% at placement with the padding; 11.1% (18,763 cells) after the repair with global routes without it; last finished layout: 11.9% (19,394 of 163,384) | run 35; run 33; run 22 |
 | Static IR drop | within 3% per rail | passes sign-off at the supplies' source points on the last finished layout | run 22 |
 | Signal layers | M1 to M7 | M2 to M7 in global and detailed routing (`flow/config.mk`) | run 22 |
 | Mutants caught | 26 of 30 | 26 of 30 (control 18 of 20) on the current RTL, survivors 14, 16, 17 and 25 proved to change no output under the interface's rules (`make proofs`) | `make mutants` at 78652cb and 4f1a815 |
