@@ -5,7 +5,7 @@ PLACED := build/flow/results/asap7/cascavel_pcu/base/3_place.odb
 FINAL_DIR := build/flow/results/asap7/cascavel_pcu/base
 FINAL := $(FINAL_DIR)/6_final.odb
 
-.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses count-error directed proofs drt-resume-check bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
+.PHONY: all ci model cases-check unit rates liveness liveness-misses verdict-misses count-error directed proofs drt-resume-check eco-route-check bench mutants gpl-checks place-ci early check-floorplan signoff signoff-run \
 	reset-sim slvt-share scan-shift final-floorplan accumulator
 
 all: flow-ci
@@ -55,6 +55,11 @@ directed:
 # thread), with the cases that the hook must refuse
 drt-resume-check:
 	python3 tests/drt_resume/check_resume.py
+
+# ECO routing and its clean-up passes, each in a process of its own, on ORFS's gcd example
+# (about 7 minutes at four threads), with the cases that the stage must refuse
+eco-route-check:
+	python3 tests/eco_route/check_eco_route.py
 
 # Equivalence proofs of the surviving mutants, each also run on a copy that must fail
 proofs:
@@ -137,7 +142,7 @@ signoff-run:
 # Every step runs, and the closing line counts them. The steps run side by side in three lanes,
 # and each step's log (build/ci/STEP.log) is printed when the step ends. A step counts as passed
 # only when it wrote its result, so a step that could not start counts as failed.
-CI_STEPS := model cases-check unit rates liveness directed count-error mutants gpl-checks place-ci check-floorplan early
+CI_STEPS := model cases-check unit rates liveness directed count-error eco-route-check mutants gpl-checks place-ci check-floorplan early
 CI_LOGS := build/ci
 CI_TARGETS = $(CI_STEPS:%=ci-%)
 
@@ -189,6 +194,7 @@ ci-rates: | $(call ci_after,unit)
 ci-liveness: | $(call ci_after,rates)
 ci-directed: | $(call ci_after,liveness)
 ci-count-error: | $(call ci_after,directed)
+ci-eco-route-check: | $(call ci_after,count-error)
 ci-gpl-checks ci-check-floorplan ci-early: | $(call ci_after,place-ci directed)
 
 .PHONY: $(CI_TARGETS)

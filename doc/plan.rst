@@ -666,10 +666,16 @@ back with other wires (FLW-9103), when a wire's patches do not decode (FLW-9106)
 is left unrouted (FLW-9093). A violation that the schedule leaves can stand between a net routed
 again and a held one, which the router cannot move: the nets that its report names are then
 routed again from their guides, held ones too, with every other net held, for at most two
-passes (``flow/eco_hold.tcl``); the pass stops the stage if the report names no net for a
-violation, if its count differs from the router's, or if violations remain (FLW-9107, FLW-9109).
-In run 21 one such pass cleared an M3 short between two SRAM output nets in 2 rounds, at
-10.4 GiB.
+passes (``PCU_ECO_CLEANUP_PASSES``, ``flow/eco_cleanup.tcl``). Each pass runs in a process of
+its own, started by ``flow/flow.mk`` from the count of violations that the routing or the pass
+before it wrote: the router keeps its own copy of the design from its first call in a process,
+in which the nets held in that call stay special, so a second call in the same process stops
+(on ORFS's gcd example with DRT-0218, ``make eco-route-check``), and the project's routing
+procedure refuses such a call (FLW-9124). A pass stops the stage if its report names no net
+for a violation or if the report's count differs from its writer's (FLW-9107), a routing or
+pass that leaves no count stops the flow (FLW-9125), and so do violations left after the last
+pass (FLW-9109). In run 21 one such pass cleared an M3 short
+between two SRAM output nets in 2 rounds, at 10.4 GiB.
 
 The router does not report every rule between a held net's wires and the wires that it draws
 beside them: run 21's ECO routing ended with no violation, and sign-off's routing check listed

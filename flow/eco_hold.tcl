@@ -193,8 +193,16 @@ proc wipe_pin_access {} {
 # ROUTING
 # The schedule is detailed routing's own (flow/drt_rounds.tcl). Only the nets to route are
 # regular nets, so a round that rips up all nets rips up only those. The router writes its
-# remaining violations to REPORT, and the count of the last round is returned.
+# remaining violations to REPORT, and the count of the last round is returned. A process routes
+# once: the router keeps its own copy of the design from its first call, in which the nets held
+# then stay special whatever the database says later, so a second call stops (FLW-9124) before
+# the router does.
 proc eco_detailed_route {report} {
+  if {[info exists ::pcu_eco_routed]} {
+    utl::error FLW 9124 "a second detailed routing in one process (the first wrote $::pcu_eco_routed);\
+      each routing or clean-up pass runs in a process of its own"
+  }
+  set ::pcu_eco_routed $report
   set drt_args [list -output_drc $report -single_step_dr -verbose 1]
   append_env_var drt_args dbProcessNode -db_process_node 1
   append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -233,14 +241,16 @@ proc restore_held {} {
 # CLEAN-UP
 # A violation that the schedule leaves may stand between a routed net and a held one, which the
 # router cannot move (run 21: one M3 short between an SRAM output net routed again and its held
-# neighbour, over the last 57 rounds). The signal nets that a report names are then routed
-# again from their guides, held ones too, with every other net held, for at most
-# PCU_ECO_CLEANUP_PASSES passes. Violations left then stop the stage, unless STRICT is 0, when a
-# routing check follows (flow/flow.mk) that finds them again. The report is the router's own or the routing check's
-# (flow/eco_check.tcl); both list each marker's nets as net:NAME, with the name as the database
-# spells it. The report is read in full: a marker without a signal net of the block, or a count
-# that differs from the router's last round (EXPECTED, unless empty), stops the stage. A supply
-# net in a marker is left as it is, and the signal net beside it is routed again.
+# neighbour, over the last 57 rounds). A clean-up pass (eco_cleanup, from flow/eco_cleanup.tcl)
+# routes the signal nets that a report names again from their guides, held ones too, with every
+# other net held. Each pass runs in a process of its own, and the passes are counted by their
+# caller (flow/flow.mk): the router keeps its own copy of the design from its first call in a
+# process, in which the nets held in that call stay special, so a second call in the same
+# process stops. The report is the router's own or the routing check's (flow/eco_check.tcl);
+# both list each marker's nets as net:NAME, with the name as the database spells it. The report
+# is read in full: a marker without a signal net of the block, or a count that differs from the
+# one that the report's writer gave (EXPECTED, unless empty), stops the stage. A supply net in a
+# marker is left as it is, and the signal net beside it is routed again.
 proc drc_report_nets {report expected} {
   if {![file exists $report]} {
     utl::error FLW 9107 "no routing violation report $report"
@@ -273,51 +283,61 @@ proc drc_report_nets {report expected} {
   }
   close $f
   if {$expected ne "" && $markers != $expected} {
-    utl::error FLW 9107 "$report lists $markers violations, the router counted $expected"
+    utl::error FLW 9107 "$report lists $markers violations, where its writer counted $expected"
   }
   return [list $markers [lsort -unique $names]]
 }
-proc eco_cleanup {report stem expected {strict 1}} {
+# The router's REPORT, read in full against the router's COUNT; the count is written beside it
+# as REPORT's name with .count, for the caller of the clean-up passes, and returned.
+proc write_violation_count {report count} {
+  lassign [drc_report_nets $report $count] markers names
+  set f [open [file rootname $report].count w]
+  puts $f $markers
+  close $f
+  return $markers
+}
+# The signal nets with wires in NAMES lose them, to be routed again from their guides (made from
+# their wires first where they have none), and every other signal net with wires is held.
+proc hold_all_but {names} {
   global kept kept_guides
-  set block [ord::get_db_block]
-  set passes [env_or PCU_ECO_CLEANUP_PASSES 2]
-  set base [file rootname $report]
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    lassign [drc_report_nets $report $expected] markers names
-    if {$markers == 0} { return }
-    array unset selected
-    foreach name $names { set selected($name) 1 }
-    utl::info FLW 9108 "ECO clean-up pass $pass: $markers violations; [join $names {, }]\
-      routed again with every other net held"
-    array set kept {}
-    array set kept_guides {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      if {[info exists selected([$net getName])]} {
-        if {![llength [$net getGuides]]} {
-          utl::info FLW 9110 "[$net getName] has no guides: [wire_guides $net] made from its wires"
-        }
-        odb::dbWire_destroy [$net getWire]
-        continue
+  array set selected {}
+  foreach name $names { set selected($name) 1 }
+  array set kept {}
+  array set kept_guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[info exists selected([$net getName])]} {
+      if {![llength [$net getGuides]]} {
+        utl::info FLW 9110 "[$net getName] has no guides: [wire_guides $net] made from its wires"
       }
-      lassign [hold_net $net] wire count guides
-      set kept([$net getName]) $wire
-      set kept_guides([$net getName]) $guides
+      odb::dbWire_destroy [$net getWire]
+      continue
     }
-    wipe_pin_access
-    set report ${base}_cleanup$pass.rpt
-    set expected [eco_detailed_route $report]
-    restore_held
+    lassign [hold_net $net] wire count guides
+    set kept([$net getName]) $wire
+    set kept_guides([$net getName]) $guides
   }
+}
+# One clean-up pass on the violations of REPORT (EXPECTED of them, unless empty); the router
+# writes those that it leaves to NEXT_REPORT, beside which their count is written, and it is
+# returned.
+proc eco_cleanup {report expected next_report} {
   lassign [drc_report_nets $report $expected] markers names
-  if {$markers && !$strict} {
-    utl::info FLW 9116 "$markers routing violations left after $passes clean-up passes, for the\
-      routing check that follows: [join $names {, }]"
-  } elseif {$markers} {
-    orfs_write_db $::env(RESULTS_DIR)/${stem}_violations.odb
-    utl::error FLW 9109 "$markers routing violations left after $passes clean-up passes\
-      (${stem}_violations.odb kept)"
+  if {$markers == 0} {
+    utl::error FLW 9107 "$report lists no routing violation for a clean-up pass"
   }
+  utl::info FLW 9108 "ECO clean-up pass: $markers violations; [join $names {, }]\
+    routed again with every other net held"
+  hold_all_but $names
+  wipe_pin_access
+  set left [eco_detailed_route $next_report]
+  restore_held
+  set left [write_violation_count $next_report $left]
+  if {$left} {
+    utl::info FLW 9116 "$left routing violations left after the clean-up pass, for the caller's\
+      next pass or routing check"
+  }
+  return $left
 }
 
 # FINISH

@@ -1,10 +1,12 @@
 # ECO ROUTING
 # Detailed routing of the nets that the ECO (flow/eco.tcl) left without wires, on its placed
-# database. Every net that still has its wires is held: for the router it becomes a special net
-# whose shapes are special wires, so that a worker holds only the nets that it routes, and its
-# own wires are set aside and put back unchanged afterwards. Without that, the router's
-# incremental rounds copy every net within a worker's reach, and their first batch held over
-# 44 GiB (run 19, workers of 5 and of 48 GCells), over the machine's free memory.
+# database. It writes TAG_eco_routed.odb, and beside the router's report of the violations that
+# it left their count, from which flow/flow.mk runs the clean-up passes (flow/eco_cleanup.tcl),
+# each in a process of its own. Every net that still has its wires is held: for the router it
+# becomes a special net whose shapes are special wires, so that a worker holds only the nets
+# that it routes, and its own wires are set aside and put back unchanged afterwards. Without
+# that, the router's incremental rounds copy every net within a worker's reach, and their first
+# batch held over 44 GiB (run 19, workers of 5 and of 48 GCells), over the machine's free memory.
 set pcu_flow [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 proc env_or {name value} {
@@ -136,6 +138,5 @@ utl::info FLW 9102 "ECO routing: $to_route nets to route, and $neighbours neighb
 wipe_pin_access
 set violations [eco_detailed_route $reports/${stem}_route_drc.rpt]
 restore_held
-eco_cleanup $reports/${stem}_route_drc.rpt $stem $violations
-
-eco_finish $reports $stem $::env(PCU_ECO_OUT)
+write_violation_count $reports/${stem}_route_drc.rpt $violations
+eco_finish $reports $stem ${stem}_routed.odb

@@ -2,10 +2,14 @@ PCU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 PCU_BUILD ?= $(PCU_ROOT)/build/flow
 PCU_VARIANT ?= base
+# The design and its ORFS configuration: the block's own, or ORFS's gcd example in the check of
+# ECO routing (tests/eco_route)
+PCU_DESIGN ?= cascavel_pcu
+PCU_CONFIG ?= $(PCU_ROOT)/flow/config.mk
 # Runs repeat exactly only at a fixed thread count.
 PCU_THREADS ?= 8
-PCU_RESULTS = $(PCU_BUILD)/results/asap7/cascavel_pcu/$(PCU_VARIANT)
-PCU_REPORTS = $(PCU_BUILD)/reports/asap7/cascavel_pcu/$(PCU_VARIANT)
+PCU_RESULTS = $(PCU_BUILD)/results/asap7/$(PCU_DESIGN)/$(PCU_VARIANT)
+PCU_REPORTS = $(PCU_BUILD)/reports/asap7/$(PCU_DESIGN)/$(PCU_VARIANT)
 PCU_FLOORPLAN = $(PCU_BUILD)/floorplan/$(PCU_VARIANT)
 
 # Bounding box of the L, fixed at RTL freeze from the synthesized area of the frozen RTL at 46%
@@ -16,7 +20,7 @@ PCU_ROW_GAP ?=
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 PCU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PCU_ROOT)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PCU_CONFIG) \
 	WORK_HOME=$(PCU_BUILD) PCU_BUILD=$(PCU_BUILD) FLOW_VARIANT=$(PCU_VARIANT) NUM_CORES=$(PCU_THREADS) DONT_USE_CELLS="$(PCU_DONT_USE)" \
 	$(if $(PCU_RTL),PCU_RTL="$(PCU_RTL)") $(PCU_ORFS_ARGS)
 
@@ -26,7 +30,7 @@ PCU_SOURCES = $(or $(PCU_RTL),$(wildcard $(PCU_ROOT)/rtl/*.sv))
 # Each stage depends on its own sections of config.mk, so an edit restarts the flow from the
 # stage that it changes. A stamp is rewritten only when its text changes.
 define settings
-$(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1): $(PCU_ROOT)/flow/config.mk
+$(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1): $(PCU_CONFIG)
 	@mkdir -p $$(@D)
 	@awk '/^# [A-Z ]+$$$$/ {keep = ($$$$0 ~ /^# ($(2))$$$$/)} keep' $$< > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
@@ -62,7 +66,7 @@ $(eval $(call inputs,droute,flow/drt_pre.tcl flow/drt_rounds.tcl flow/drt_resume
 $(eval $(call inputs,eco_extract,flow/eco_extract.tcl))
 $(eval $(call inputs,eco,flow/eco.tcl flow/eco_hold.tcl))
 $(eval $(call inputs,clock_guides,flow/clock_guides.tcl flow/eco_hold.tcl))
-$(eval $(call inputs,eco_route,flow/eco_route.tcl flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
+$(eval $(call inputs,eco_route,flow/eco_route.tcl flow/eco_cleanup.tcl flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 $(eval $(call inputs,eco_check,flow/eco_check.tcl flow/eco_cleanup.tcl flow/eco_hold.tcl flow/drt_pre.tcl flow/drt_rounds.tcl))
 
 PCU_STAMPS = $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1) $(PCU_BUILD)/stamps/$(PCU_VARIANT)/$(1).inputs
@@ -191,8 +195,15 @@ eco_in_1 = 5_3_fillcell.odb
 eco_in_2 = 5_5_eco_route.odb
 eco_in_3 = 5_7_eco_route.odb
 eco_out = $(eco_route_tag_$(1))_eco_route.odb
-eco_env = PCU_ECO_IN=$(eco_in_$(1)) PCU_ECO_TAG=$(eco_tag_$(1)) PCU_ECO_ROUTE_TAG=$(eco_route_tag_$(1)) \
-	PCU_ECO_OUT=$(call eco_out,$(1))
+eco_env = PCU_ECO_IN=$(eco_in_$(1)) PCU_ECO_TAG=$(eco_tag_$(1)) PCU_ECO_ROUTE_TAG=$(eco_route_tag_$(1))
+# Each round's routing (flow/eco_route.tcl) writes TAG_eco_routed.odb and the count of the
+# violations that the router left. While some are left, for at most PCU_ECO_CLEANUP_PASSES
+# passes, a clean-up pass (flow/eco_cleanup.tcl) routes the nets that they name again with every
+# other net held, each pass in a process of its own: the router keeps its own copy of the design
+# from its first call in a process, in which the nets held in that call stay special, so a
+# second call in the same process stops (make eco-route-check). Violations left after the last
+# pass stop the flow (FLW-9109), with the last pass's database and report kept.
+PCU_ECO_CLEANUP_PASSES ?= 2
 # Guides from the clock nets' wires of the first detailed routing, for the clock nets that an
 # ECO round changes (flow/clock_guides.tcl)
 $(PCU_RESULTS)/5_3_clock_guides.txt: $(PCU_RESULTS)/5_3_fillcell.odb $(PCU_BUILD)/stamps/$(PCU_VARIANT)/clock_guides.inputs
@@ -208,8 +219,27 @@ $(PCU_RESULTS)/$(eco_tag_$(1))_eco_placed.odb: $(PCU_RESULTS)/$(eco_tag_$(1))_ec
 
 $(PCU_RESULTS)/$(call eco_out,$(1)): $(PCU_RESULTS)/$(eco_tag_$(1))_eco_placed.odb $(call PCU_STAMPS,eco_route)
 	@test -n "$(PCU_MALLOC)" || { echo "libjemalloc.so.2 not found (Debian package libjemalloc2)"; exit 1; }
+	rm -f $$@
 	$(call eco_env,$(1)) LD_PRELOAD=$(PCU_MALLOC) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_route.tcl \
 		RUN_LOG_NAME_STEM=$(eco_route_tag_$(1))_eco_route
+	@set -e; stem=$(eco_route_tag_$(1))_eco; reports=$(PCU_REPORTS)/pcu_$(eco_tag_$(1))_eco; \
+	in=$$$${stem}_routed.odb; report=$$$$reports/$$$${stem}_route_drc; pass=0; \
+	while :; do \
+	  count=$$$$(cat $$$$report.count 2>/dev/null || true); \
+	  case "$$$$count" in ''|*[!0-9]*) echo "[ERROR FLW-9125] no count of routing violations in $$$$report.count"; exit 1;; esac; \
+	  if [ "$$$$count" = 0 ]; then break; fi; \
+	  if [ $$$$pass -ge $(PCU_ECO_CLEANUP_PASSES) ]; then \
+	    echo "[ERROR FLW-9109] $$$$count routing violations left after $$$$pass clean-up passes: $$$$report.rpt, on $$$$in"; \
+	    exit 1; \
+	  fi; \
+	  pass=$$$$((pass + 1)); \
+	  LD_PRELOAD=$(PCU_MALLOC) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=$$$${stem}_clean$$$$pass \
+	    PCU_CLEANUP_IN=$$$$in PCU_CLEANUP_REPORT=$$$$report.rpt PCU_CLEANUP_EXPECTED=$$$$count \
+	    PCU_CLEANUP_OUT=$$$${stem}_clean$$$$pass.odb; \
+	  in=$$$${stem}_clean$$$$pass.odb; report=$$$$reports/$$$${stem}_clean$$$${pass}_drc; \
+	done; \
+	cp $(PCU_RESULTS)/$$$${in%.odb}.sdc $(PCU_RESULTS)/$(eco_route_tag_$(1))_eco_route.sdc; \
+	cp $(PCU_RESULTS)/$$$$in $$@.new; mv $$@.new $$@
 endef
 ifeq ($(PCU_ECO),1)
 ifeq ($(filter $(PCU_ECO_ROUNDS),1 2 3),)
@@ -240,9 +270,9 @@ $(PCU_RESULTS)/5_route.odb: $(PCU_RESULTS)/$(eco_last) $(call PCU_STAMPS,eco_che
 	      $(PCU_REPORTS)/5_eco_check$$pass.rpt, on $$in"; exit 1; \
 	  fi; \
 	  pass=$$((pass + 1)); \
-	  $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_eco_clean$$pass \
+	  LD_PRELOAD=$(PCU_MALLOC) $(ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/eco_cleanup.tcl RUN_LOG_NAME_STEM=5_eco_clean$$pass \
 	    PCU_CLEANUP_IN=$$in PCU_CLEANUP_REPORT=$(PCU_REPORTS)/5_eco_check$$((pass - 1)).rpt \
-	    PCU_CLEANUP_OUT=5_eco_clean$$pass.odb PCU_ECO_CLEANUP_PASSES=1 PCU_CLEANUP_CHECKED=1; \
+	    PCU_CLEANUP_EXPECTED=$$markers PCU_CLEANUP_OUT=5_eco_clean$$pass.odb; \
 	  in=5_eco_clean$$pass.odb; around=$(PCU_REPORTS)/5_eco_check$$((pass - 1)).rpt; \
 	done
 else
@@ -313,7 +343,7 @@ flow-congestion: $(PCU_RESULTS)/5_1_grt.odb
 
 flow-clean:
 	rm -rf $(PCU_RESULTS) $(PCU_REPORTS) $(PCU_FLOORPLAN) $(PCU_BUILD)/stamps/$(PCU_VARIANT) \
-		$(PCU_BUILD)/logs/asap7/cascavel_pcu/$(PCU_VARIANT) $(PCU_BUILD)/objects/asap7/cascavel_pcu/$(PCU_VARIANT)
+		$(PCU_BUILD)/logs/asap7/$(PCU_DESIGN)/$(PCU_VARIANT) $(PCU_BUILD)/objects/asap7/$(PCU_DESIGN)/$(PCU_VARIANT)
 
 PCU_FEED_FILE ?= $(PCU_ROOT)/signoff/power_sources.toml
 flow-feed-points: $(PCU_RESULTS)/2_floorplan.odb

@@ -225,7 +225,7 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, case check, unit check, rates, liveness, directed runs, count-error runs, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement in its CI variant with the constraint and supply checks, detailed placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | The test command: model checks, case check, unit check, rates, liveness, directed runs, count-error runs, the ECO routing check on ORFS's gcd example, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement in its CI variant with the constraint and supply checks, detailed placement, the floorplan check and `signoff run --early` on the placed database |
 | `make model` | The reference model's own checks |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | `signoff run --only lock,design,bench,mutants,coverage` |
@@ -237,6 +237,7 @@ after each batch of router workers. Only `SIGNOFF PASS` from `signoff` counts as
 | `make count-error` | Two side-by-side runs of the reset profile at SLOTS 12 whose verdicts after a count error take 11 to 13 cycles; they fail on any RTL assertion, and the verdict assertion checks only verdicts made while the count error status is clear |
 | `make proofs` | Proofs that surviving mutants change no output (the six of the frozen RTL's draw, and control mutant 97 of the current one), each also run on a copy that must fail |
 | `make drt-resume-check` | Detailed routing of ORFS's gcd example with the project's hooks, stopped after its first round and resumed from its database, against one process, with the cases that the hooks must refuse |
+| `make eco-route-check` | The first ECO round's routing target of the flow on ORFS's gcd example with every fourth signal net unrouted: the routing leaves violations, and its clean-up passes, each in a process of its own, clear them; with the cases that the stage must refuse (violations left after the last pass, a count that the report does not hold, a routing stage that writes no count, a second routing in one process) and the router's own stop on a second call in one process |
 | `make flow-place` | Synthesis, floorplan, placement and timing repair at ideal clocks |
 | `make flow-final` | The flow on to the clock tree, routing, fill and GDS; with `PCU_DRT_STOP_BY=TIME` (any time that `date -d` reads) detailed routing stops before a round that would not end by then, and the next `make` goes on from its database |
 | `make signoff` | `make flow-final`, then the whole `signoff run` and the project's own checks (reset simulation, SLVT share, scan shift, floorplan and chains, and the accumulator's area and update-loop slack); it fails unless the run ends `SIGNOFF PASS` and every project check passes |
