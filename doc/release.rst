@@ -23,9 +23,12 @@ That database and its views were lost with the machine that held the build folde
 RTL has neither the verdict-bound mend (5c73582) nor the register bridge's mend (13d49bd), and
 its sign-off timed the functional SDC from before b4e308e. No layout of the current RTL has
 finished: with the cells padded in placement, its build reaches the second round of detailed
-routing (run 35: 54.8 and 108.9 minutes for the first two rounds), and no process has yet run
-the schedule to its end; one that went on from a routed database stopped in round 3 with
-DRT-1231 (run 32). The
+routing in the runs on record (run 35: 54.8 and 108.9 minutes for the first two rounds); one
+that went on from a routed database stopped in round 3 with DRT-1231 (run 32). A ``make
+signoff`` from a clean checkout of cdcc1b4 ran detailed routing to its end and stopped in the
+first ECO round's clean-up pass (DRT-0053, the router's second call in one process), with no
+figures on record; each pass now runs in a process of its own (71a6b6b, checked on ORFS's gcd
+example by ``make eco-route-check``, not yet run on the block). The
 figures and views below are run 22's as they were recorded, and ``make handoff`` cannot rebuild
 them until a final database of the current RTL exists.
 

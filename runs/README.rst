@@ -104,12 +104,19 @@ Routing rounds, recovery in marker mode  ``[ERROR FLW-9085] the recovery pass fo
 Routing rounds, no state file            ``[ERROR FLW-9084] PCU_DRT_START_ROUND is 1 but no state file names the rounds before it`` (gcd)
 Routing rounds, state of round 1 for 2   ``[ERROR FLW-9084] PCU_DRT_START_ROUND is 2 but ... goes on at round 1`` (gcd)
 Made-up state file, one line             ``[ERROR FLW-9088] ... 5_2_route.state is not a state file of the rounds``
+ECO routing, no clean-up pass allowed    ``[ERROR FLW-9109] 11 routing violations left after 0 clean-up passes: ...`` (gcd)
+Router report, count of 12 for 11        ``[ERROR FLW-9107] ... lists 11 violations, where its writer counted 12`` (gcd)
+Count writer cut from a flow copy        ``[ERROR FLW-9125] no count of routing violations in .../5_5_eco_route_drc.count`` (gcd)
+Two routings in one process              ``[ERROR FLW-9124] a second detailed routing in one process ...`` (gcd)
 Run 27's ``4_cts.odb`` for a marker map  ``[ERROR FLW-9089] ... 4_cts.odb has no DRC marker category`` (marker picture)
 =======================================  ============================================================================================
 
 Run 01 also failed the flow checks on real faults of the flow (see its record). The rows marked
 gcd are cases of ``make drt-resume-check``, which routes ORFS's gcd example with the project's
-detailed-routing hooks; the made-up state file was given to the stage's make rule in a
+detailed-routing hooks, or of ``make eco-route-check``, which makes the first ECO round's
+routing target on that example with every fourth signal net unrouted (at 71a6b6b: 11 violations
+after the routing, cleared by two clean-up passes in processes of their own, and the router
+stopping with DRT-0218 when a second call in one process goes past FLW-9124); the made-up state file was given to the stage's make rule in a
 scratch build folder.
 
 The project's own checks in ``scripts/`` were each seen to fail on a damaged input in the build
@@ -125,4 +132,5 @@ nets without wires) stopped the clock guides stage on run 24's ``4_cts.odb``, an
 FLW-9121 (clock guides and minimum input delays that the ECO cannot read) were seen on made-up
 files and a damaged copy of run 25's ``5_1_grt.sdc`` given to their readers in
 ``flow/eco_hold.tcl`` (the intact copy gives 1,085 minimum input delays), not yet in a run. FLW-9098, FLW-9100,
-FLW-9103, FLW-9106, FLW-9111, FLW-9115 and FLW-9116 have not been seen to stop or act in a run.
+FLW-9103, FLW-9106, FLW-9111, FLW-9115 and FLW-9116 have not been seen to stop or act in a run
+of the block; FLW-9116 acts in ``make eco-route-check``.

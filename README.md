@@ -45,14 +45,21 @@ Layout of the current RTL:
   no overflow after 12 extra iterations, setup -23.3 ps, TNS -0.46 ns and hold -20.1 ps with
   global-route parasitics (run 35). Without the padding: -10.4 ps, -0.054 ns and -3.4 ps
   (run 33, repeated exactly by run 34).
-- Detailed routing has not ended. Run 35's first two rounds took 54.8 and 108.9 minutes at 14
-  threads and left 74,698 and 10,889 violations (on the unpadded netlist, runs 30 and 31: 150.6
-  and 250.7 minutes, 90,085 and 6,014 violations). The stage then stopped before round 2 at its
-  deadline and wrote its database. A process that goes on from such a database has stopped
-  the router in round 3, the first round that rips up only at markers, with DRT-1231 (a pin
-  without an access point; run 32), and no process has yet run the padded schedule to its end.
-- Not run on the current RTL: the ECO's two rounds, the routing check, the final database and
-  GDS, the whole sign-off run, `make accumulator` and `make handoff`.
+- Detailed routing has not ended in any run on record here. Run 35's first two rounds took
+  54.8 and 108.9 minutes at 14 threads and left 74,698 and 10,889 violations (on the unpadded
+  netlist, runs 30 and 31: 150.6 and 250.7 minutes, 90,085 and 6,014 violations). The stage
+  then stopped before round 2 at its deadline and wrote its database. A process that goes on
+  from such a database has stopped the router in round 3, the first round that rips up only at
+  markers, with DRT-1231 (a pin without an access point; run 32).
+- A `make signoff` from a clean checkout of cdcc1b4 ran detailed routing to its end and the
+  first ECO round's repair and routing, and stopped in that routing's clean-up pass with
+  DRT-0053, the router's second call in one process; none of its figures is on record here.
+  Each clean-up pass now runs in a process of its own (71a6b6b), which `make eco-route-check`
+  checks on ORFS's gcd example (8 of 8 cases pass at 71a6b6b) and which has not run on the
+  block.
+- Not run on the current RTL in any run on record here: the ECO's two rounds, the routing
+  check, the final database and GDS, the whole sign-off run, `make accumulator` and
+  `make handoff`.
 
 Figures name their run, and each run has a record in `runs/`: run 35 (placement to the second
 round of detailed routing with the padding of e3f32ef, from run 34's synthesis), run 34
