@@ -71,8 +71,8 @@ b942697 and 052b588), run 26 (detailed routing of the RTL of runs 13 to 26 at 86
 finished layout: run 18's detailed routing at fe3cb74, the ECO's second round with its repair
 at 9d696e3 and its routing at fb76a06, the routing check and clean-up passes at b2cde21,
 51ce8b7 and 138a33b, and sign-off's whole run at d2a8b5a), runs 16 to 18 (flow of 513b78e,
-585101c and fe3cb74), run 10 (flow of aa89e44), run 09 (the frozen RTL's synthesis), and the
-CI trial at e3f32ef. Every open item is listed in `signoff/pending`, and `doc/release.rst`
+585101c and fe3cb74), run 10 (flow of aa89e44), run 09 (the frozen RTL's synthesis), the
+CI trials at 71a6b6b and cdcc1b4, and `make eco-route-check` at 71a6b6b. Every open item is listed in `signoff/pending`, and `doc/release.rst`
 gives the state of release 1.0, which has not been cut.
 
 Closed on the current RTL:
@@ -110,10 +110,13 @@ Closed on the current RTL:
   liveness, the directed runs, the unit check with the cone test's early enable, and the views.
   The simulations outside the sign-off bench use a clock gate model that is a latch, as in the
   cell.
-- CI time: `make ci` runs its steps in three lanes side by side (testbench checks, sign-off
-  groups, flow) within the machine's 15 cores; the flow lane sets the time. The trial of
-  e3f32ef on a clean clone with an empty HOME took 21 min 1 s at the lowest priority beside
-  detailed routing at 14 threads (12 passed, 0 failed).
+- CI time: `make ci` runs its steps in three lanes side by side (testbench checks with the ECO
+  routing check, sign-off groups, flow) within the machine's 15 cores; the flow lane sets the
+  time. The trial of 71a6b6b on a clean clone with an empty HOME took 33 min 0 s with nothing
+  beside it (13 passed, 0 failed; the ECO routing check 457 s, the flow's placement step
+  1,651 s). On the same machine that day a trial of cdcc1b4, without the ECO routing check, took
+  36 min 57 s (12 passed, 0 failed; placement step 1,790 s), and a trial of e3f32ef on an
+  earlier machine 21 min 1 s beside detailed routing at 14 threads.
 
 Closed on the last finished layout only (run 22, RTL of runs 13 to 26), not yet on the current
 RTL:
