@@ -43,14 +43,16 @@ error status is clear (4f1a815), since the interface's Latency rule bounds no ot
 Layout of the current RTL:
 - Synthesis to global routing and its repair, with the cells padded in placement (e3f32ef):
   no overflow after 12 extra iterations, setup -23.3 ps, TNS -0.46 ns and hold -20.1 ps with
-  global-route parasitics (run 35). Without the padding: -10.4 ps, -0.054 ns and -3.4 ps
-  (run 33, repeated exactly by run 34).
+  global-route parasitics (run 35, repeated exactly from an empty build folder at 8b3de72 by
+  run 36). Without the padding: -10.4 ps, -0.054 ns and -3.4 ps (run 33, repeated exactly by
+  run 34).
 - Detailed routing has not ended in any run on record here. Run 35's first two rounds took
   54.8 and 108.9 minutes at 14 threads and left 74,698 and 10,889 violations (on the unpadded
   netlist, runs 30 and 31: 150.6 and 250.7 minutes, 90,085 and 6,014 violations). The stage
   then stopped before round 2 at its deadline and wrote its database. A process that goes on
   from such a database has stopped the router in round 3, the first round that rips up only at
-  markers, with DRT-1231 (a pin without an access point; run 32).
+  markers, with DRT-1231 (a pin without an access point; run 32). Run 36's detailed routing
+  had not ended round 0 when this was written; its record gives where it stands.
 - A `make signoff` from a clean checkout of cdcc1b4 ran detailed routing to its end and the
   first ECO round's repair and routing, and stopped in that routing's clean-up pass with
   DRT-0053, the router's second call in one process; none of its figures is on record here.
@@ -61,7 +63,8 @@ Layout of the current RTL:
   check, the final database and GDS, the whole sign-off run, `make accumulator` and
   `make handoff`.
 
-Figures name their run, and each run has a record in `runs/`: run 35 (placement to the second
+Figures name their run, and each run has a record in `runs/`: run 36 (synthesis to detailed
+routing at 8b3de72, repeating run 35), run 35 (placement to the second
 round of detailed routing with the padding of e3f32ef, from run 34's synthesis), run 34
 (synthesis to global routing and its repair at 1b0e729), run 33 (synthesis to
 global routing and its repair at b1980bb, the clock tree on with the trim of 1b0e729; side
@@ -141,8 +144,10 @@ Open:
 - Layout and sign-off of the current RTL: no detailed routing of it has ended, so it has no
   final database, no whole sign-off run and no hand-off views (Status above). Not yet tried for
   the split schedule's DRT-1231: the access points that the resumed process's own pin access
-  gives the failing pin, and destroying the wires of the nets on pins without one before a
-  round that rips up only at markers. Setup and hold after global routing are worse with the
+  gives the failing pin on the block, and destroying the wires of the nets on pins without one
+  before a round that rips up only at markers. On ORFS's gcd example, pin access computed again
+  in a new process gave every signal pin the access point that the global routing stage stored,
+  with the routed wires and without them (run 36). Setup and hold after global routing are worse with the
   cell padding (run 35) than without it (run 33), and the ECO has not yet repaired either on
   extracted wires.
 - **Missed: accumulator area and worst update-loop slack at SS** on an extracted layout of the
@@ -174,7 +179,11 @@ Open:
   repair, about 6 h of detailed routing, 1 h 15 min for each ECO round, 2 h for the routing
   check, 20 minutes to GDS and 1 h 35 min of sign-off). On the current RTL with the padding,
   synthesis to global routing and its repair took about 2 h 25 min at 8 threads (run 34, without
-  the padding, beside run 35 and a CI trial), and detailed routing's first two rounds 54.8 and 108.9 minutes (run 35).
+  the padding, beside run 35 and a CI trial), and detailed routing's first two rounds 54.8 and
+  108.9 minutes (run 35). On the machine of run 36 (15 cores at 2.00 GHz) the same stages took
+  about twice as long: 4 h 24 min from synthesis to the repaired global routes at 7 threads, the
+  clock tree 61.1 minutes against 32.1, and round 0's first tenth of workers 5.2 minutes
+  against 2.1.
 - ECO stops not yet seen in a run: FLW-9098, FLW-9100, FLW-9103, FLW-9106, FLW-9111, FLW-9115,
   FLW-9116, FLW-9119 and FLW-9121.
 - Control mutant survivor 103, a later retirement of a culled patch's entry, has neither a
