@@ -73,9 +73,18 @@ Synthesis to the repaired global routes took 4 h 24 min (05:27 to 09:51 UTC), ag
 Detailed routing
 ----------------
 
-Pin access and track assignment took 117 seconds. Round 0 reported its first tenth of workers
-5.2 minutes in, with 6,737 violations, as run 35 did after 2.1 minutes; the counts at each
-tenth so far equal run 35's.
+Pin access and track assignment took 117 seconds. Round 0 took 140.7 minutes (run 35: 54.8),
+with the same count at each tenth of its workers as run 35 (6,737 at 10%, 54,461 at 100%),
+and left 74,698 violations, as run 35, at a peak of 39.2 GiB:
+
+.. code-block:: text
+
+   [INFO FLW-9081] round 0 (size 5, offset 0, rip-up 1): 140.7 min, 74698 violations, peak 39.2 GiB
+   [INFO FLW-9087] detailed routing stops before round 1 with 74698 violations: round 1 could take 281 minutes and the deadline is 12:50 UTC
+
+The stage wrote ``5_2_route.odb`` and ``5_2_route.state`` (next round 1) at 12:15 UTC, in the
+build folder outside the repository, and the chained ``make signoff`` stopped at the fill stage
+with FLW-9088, as it should. A later ``make`` goes on from round 1, which rips up every net.
 
 Pin access with and without wires, on ORFS's gcd example
 --------------------------------------------------------
@@ -94,8 +103,7 @@ Not run or not settled
 ----------------------
 
 - Detailed routing's rounds after round 0, the ECO's two rounds, the routing check, the final
-  database and GDS, sign-off's whole run, ``make accumulator`` and ``make handoff``: not run to
-  their end in this run as recorded here.
+  database and GDS, sign-off's whole run, ``make accumulator`` and ``make handoff``: not run.
 - The cell count, area and SLVT share after the repair with global routes were not read, as in
   run 35: a report session beside detailed routing would share its memory.
 - Why this machine takes about twice as long per stage is not known; only its processor's

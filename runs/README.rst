@@ -50,7 +50,7 @@ Run 12's to 15's figures are the flow's, with global-route parasitics and both c
 session, before their repair after global routing, which stopped on congestion in run 12, did
 not finish in run 13, took run 14's tree to -95.2 ps (run 14b) and had not finished in run 15
 (see their records). Run 16 repeats run 15, and its figures are read after that repair, with
-global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 19 ran the ECO on run 18's routed block, and its figures are the sign-off command's groups on its final database, run one by one; its DRC group was stopped before its end (its layout checks fail, see its record). Run 21 ran the ECO again with held patches, threshold swaps and net-by-net slew repair, and a clean-up pass; its figures are the sign-off command's whole run on its final database (its timing from the groups run before the clean-up, which changed the wires of two nets), its hold figure is at FF (+7.2 ps at SS), and its DRC column counts the judged markers. Run 22 routed a second ECO round on run 21's result and cleaned it with the routing check's passes; its figures are the sign-off command's whole run on its final database (at d2a8b5a, after the routing check; its hold figure is at FF, +5.9 ps at SS, and its DRC column counts the judged markers). Run 23 ran a third round's repair stage only, and its figures are the repair's own after it, with the round's extraction for unchanged nets and placement estimates for changed ones. Run 24 repeated that stage with the clock guides and the port hold margin, read the same way; its routing was cut off when the machine was shut down, and its build folder was lost. Run 25 rebuilt the block from the repository on the new machine; its figures are read as run 17's, which they repeat exactly, and its detailed routing was stopped after the first round. Run 26 routed run 25's database in detail to no violation, the same rounds and counts as run 18; its timing was not read, since the ECO rounds follow on the same database. Run 27 built the current RTL (third write-queue word and the bridge mend) from synthesis; its figures are ``flow/reports.tcl``'s on the placed database, and its global routing stopped with 4 overflow on M4 after 30 extra iterations, so its overflow column is that final count. Run 28 routed run 27's clock-tree database again with M4 at 0.20 to no overflow; its figures are the repair's own after global routing, with global-route parasitics and both corners in one session. Run 29 started detailed routing on run 28's database and was stopped 88 minutes into the first round, which had reached 60% of its workers. Run 30 ran that first round to its end (90,085 violations) and went on from its database in a new process, with the stage that stops between rounds; its timing was not read, since the rounds are not finished. Run 31 went on from run 30's first round and ran round 1 (250.7 minutes, 6,014 violations, peak 41.0 GiB), and stopped before round 2 at its deadline; its timing was not read either. Run 32 went on from run 31's database in one process with no deadline: round 2 took 285.3 minutes and left 4,155 violations, and round 3 stopped the router 23 minutes in with DRT-1231 (a pin without an access point), so nothing of the process was written; its timing was not read. Run 33 built the current RTL again on a new machine, from synthesis to global routing and its repair; its figures are the repair's own after global routing, read as run 28's, and its database and logs were lost with that machine. Run 34 built the same flow again from the repository and repeats every figure of run 33; it was stopped when detailed routing began. Run 35 padded the cells in placement, from run 34's synthesis; its figures are the repair's own after global routing, read the same way, and its detailed routing stopped after round 1 at its deadline, with its timing not read. Run 36 built the current RTL again from an empty build folder at 8b3de72 and repeats every figure of run 35 through global routing and its repair, read the same way; its detailed routing was in round 0 when its record was written. Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
+global-route parasitics. Its detailed routing was stopped in its second round. Run 17's figures are read the same way; its detailed routing ran its first round twice, with workers of 5 and of 4 GCells, and was stopped in the second round. Run 18 routed run 17's database to the end, and its figures are the sign-off command's on the extracted final database, from its groups run one by one (no whole run); its hold figure is at FF, and hold at SS reads -11.1 ps. Its DRC column counts the judged markers on the 212 windows that the deck drew. Run 19 ran the ECO on run 18's routed block, and its figures are the sign-off command's groups on its final database, run one by one; its DRC group was stopped before its end (its layout checks fail, see its record). Run 21 ran the ECO again with held patches, threshold swaps and net-by-net slew repair, and a clean-up pass; its figures are the sign-off command's whole run on its final database (its timing from the groups run before the clean-up, which changed the wires of two nets), its hold figure is at FF (+7.2 ps at SS), and its DRC column counts the judged markers. Run 22 routed a second ECO round on run 21's result and cleaned it with the routing check's passes; its figures are the sign-off command's whole run on its final database (at d2a8b5a, after the routing check; its hold figure is at FF, +5.9 ps at SS, and its DRC column counts the judged markers). Run 23 ran a third round's repair stage only, and its figures are the repair's own after it, with the round's extraction for unchanged nets and placement estimates for changed ones. Run 24 repeated that stage with the clock guides and the port hold margin, read the same way; its routing was cut off when the machine was shut down, and its build folder was lost. Run 25 rebuilt the block from the repository on the new machine; its figures are read as run 17's, which they repeat exactly, and its detailed routing was stopped after the first round. Run 26 routed run 25's database in detail to no violation, the same rounds and counts as run 18; its timing was not read, since the ECO rounds follow on the same database. Run 27 built the current RTL (third write-queue word and the bridge mend) from synthesis; its figures are ``flow/reports.tcl``'s on the placed database, and its global routing stopped with 4 overflow on M4 after 30 extra iterations, so its overflow column is that final count. Run 28 routed run 27's clock-tree database again with M4 at 0.20 to no overflow; its figures are the repair's own after global routing, with global-route parasitics and both corners in one session. Run 29 started detailed routing on run 28's database and was stopped 88 minutes into the first round, which had reached 60% of its workers. Run 30 ran that first round to its end (90,085 violations) and went on from its database in a new process, with the stage that stops between rounds; its timing was not read, since the rounds are not finished. Run 31 went on from run 30's first round and ran round 1 (250.7 minutes, 6,014 violations, peak 41.0 GiB), and stopped before round 2 at its deadline; its timing was not read either. Run 32 went on from run 31's database in one process with no deadline: round 2 took 285.3 minutes and left 4,155 violations, and round 3 stopped the router 23 minutes in with DRT-1231 (a pin without an access point), so nothing of the process was written; its timing was not read. Run 33 built the current RTL again on a new machine, from synthesis to global routing and its repair; its figures are the repair's own after global routing, read as run 28's, and its database and logs were lost with that machine. Run 34 built the same flow again from the repository and repeats every figure of run 33; it was stopped when detailed routing began. Run 35 padded the cells in placement, from run 34's synthesis; its figures are the repair's own after global routing, read the same way, and its detailed routing stopped after round 1 at its deadline, with its timing not read. Run 36 built the current RTL again from an empty build folder at 8b3de72 and repeats every figure of run 35 through global routing and its repair, read the same way; its detailed routing stopped after round 0 at its deadline, with its timing not read. Run 11's figures are the repair's own, on run 10's extraction with placement estimates for the
 nets that it changed, read before the block was routed again.
 
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from its whole run (now run 22's

@@ -51,8 +51,9 @@ Layout of the current RTL:
   netlist, runs 30 and 31: 150.6 and 250.7 minutes, 90,085 and 6,014 violations). The stage
   then stopped before round 2 at its deadline and wrote its database. A process that goes on
   from such a database has stopped the router in round 3, the first round that rips up only at
-  markers, with DRT-1231 (a pin without an access point; run 32). Run 36's detailed routing
-  had not ended round 0 when this was written; its record gives where it stands.
+  markers, with DRT-1231 (a pin without an access point; run 32). Run 36's round 0 took 140.7
+  minutes on a slower machine, left 74,698 violations as run 35's did, and the stage stopped
+  before round 1 at its deadline.
 - A `make signoff` from a clean checkout of cdcc1b4 ran detailed routing to its end and the
   first ECO round's repair and routing, and stopped in that routing's clean-up pass with
   DRT-0053, the router's second call in one process; none of its figures is on record here.
